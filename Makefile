@@ -1,0 +1,42 @@
+# Cotopaxi-JM build and check targets (see README.md)
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+SIGNOFF_CONFIG := signoff/cotopaxi_jm.toml
+THREADS ?= 8
+PYTHON ?= python3
+
+.PHONY: all lint model vectors bench mutants coverage function early check-floorplan ci signoff clean
+
+all: lint bench
+
+# RTL LINT
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Irtl --top-module cotopaxi_jm rtl/*.sv models/*.v
+
+# REFERENCE MODEL
+model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# SIGN-OFF GROUPS USED WHILE WORKING
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
