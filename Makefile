@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/cotopaxi_jm.toml
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all lint model vectors bench mutants coverage function early check-floorplan ci signoff clean
+.PHONY: all lint model vectors bench mutants coverage function fourstate ci signoff clean
 
 all: lint bench
 
@@ -36,7 +36,19 @@ coverage:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
+# FOUR-STATE RESET CHECK (ICARUS)
+fourstate:
+	tests/fourstate/run.sh --out $(BUILD)/fourstate
+
 -include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+# The bench with mutants, the reference model, the flow through placement, the early
+# sign-off on the placed database and the floorplan and scan check.
+ci: model fourstate
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) report-place check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
