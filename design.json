@@ -12,7 +12,6 @@
     "rtl/hist_engine.sv",
     "rtl/capture_buf.sv",
     "rtl/fft_adder.sv",
-    "rtl/fft_sum4.sv",
     "rtl/fft_multiplier.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_peak_tracker.sv",

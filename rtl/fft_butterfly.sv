@@ -5,31 +5,56 @@ module fft_butterfly (
   input  logic        square,           // last stage: magnitude of X, Y = D
   input  logic [1:0]  shift,            // with word
   input  logic [63:0] word,             // {b, a}, each {im, re}, from the store
-  input  logic        rotate,           // one cycle after word: multiply D by -j first
+  input  logic        rotate,           // with word: multiply D by -j first
   input  logic [15:0] twiddle_cos,      // C, one cycle after word
   input  logic [16:0] twiddle_diff,     // S - C
   input  logic [16:0] twiddle_sum,      // C + S
-  input  logic [31:0] samples,          // {x1, x0}, signed
+  input  logic [31:0] samples,          // {x1, x0}, signed, one cycle after word
   input  logic [31:0] window,           // {w1, w0}, unsigned
   output logic [31:0] x,                // {im, re} of a + b
-  output logic [31:0] y,                // {im, re} of the product, {xw1, xw0} or {D.im, D.re}
-  output logic [31:0] magnitude         // re^2 + im^2 of a + b in the last stage
+  output logic [31:0] product,          // {im, re} of D times the twiddle
+  output logic [31:0] windowed,         // {xw1, xw0}
+  output logic [31:0] difference,       // {im, re} of D, last stage
+  output logic [31:0] magnitude         // re^2 + im^2 of a + b, last stage
 );
 
   // The mode inputs apply to the first stage and follow the data through the pipeline.
   // The engine drains the pipeline between the load and each stage.
 
   // READ REGISTER
+  // Y.re = k1 + D.im (S - C), Y.im = k1 - D.re (C + S), k1 = C (D.re + D.im). With rotate,
+  // D is first replaced by D * (-j) = D.im - j D.re, so k1 takes D.im - D.re. Either sum is
+  // a.im - b.im + t, t = +-(a.re - b.re), written as a.im + ~b.im + (a.re ^ r) + (~b.re ^ r) + 2.
+  // The first carry-save step is taken here, where the macro data pass only multiplexers.
+  logic signed [15:0] shifted [4];      // a.re, a.im, b.re, b.im
+  logic [16:0]        cross_a;
+  logic [16:0]        cross_b;
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
+  logic               rotate_p1;
+  logic [16:0]        cross_sum;
+  logic [16:0]        cross_carry;
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      shifted[c] = $signed(word[16 * c +: 16]) >>> shift;
+    end
+  end
+
+  assign cross_a = 17'(shifted[0]) ^ {17{rotate}};
+  assign cross_b = ~17'(shifted[2]) ^ {17{rotate}};
+
+  // One of the two ones of the +2 takes the free bit 0 of the carry vector.
   always_ff @(posedge clk) begin
-    a_re <= $signed(word[15:0]) >>> shift;
-    a_im <= $signed(word[31:16]) >>> shift;
-    b_re <= $signed(word[47:32]) >>> shift;
-    b_im <= $signed(word[63:48]) >>> shift;
+    a_re <= shifted[0];
+    a_im <= shifted[1];
+    b_re <= shifted[2];
+    b_im <= shifted[3];
+    rotate_p1 <= rotate;
+    cross_sum <= cross_a ^ cross_b ^ 17'(shifted[1]);
+    cross_carry <= {(cross_a[15:0] & cross_b[15:0]) | (cross_a[15:0] & 16'(shifted[1])) | (cross_b[15:0] & 16'(shifted[1])), 1'b1};
   end
 
   // FIRST STAGE: SUM, DIFFERENCE AND OPERANDS
@@ -39,6 +64,9 @@ module fft_butterfly (
   logic signed [15:0] diff_im;
   logic signed [15:0] neg_re;
   logic signed [15:0] neg_im;
+  logic [16:0]        b_im_inverse;
+  logic [16:0]        final_sum;
+  logic [16:0]        final_carry;
   logic signed [16:0] diff_total;
 
   // The shift rule keeps every shifted component within +-8192, so 16 bits hold
@@ -50,33 +78,21 @@ module fft_butterfly (
   fft_adder #(.WIDTH(16)) u_neg_re (.first(b_re), .second(~a_re), .carry_in(1'b1), .total(neg_re));
   fft_adder #(.WIDTH(16)) u_neg_im (.first(b_im), .second(~a_im), .carry_in(1'b1), .total(neg_im));
 
-  // Y.re = k1 + D.im (S - C), Y.im = k1 - D.re (C + S), k1 = C (D.re + D.im).
-  // With rotate, D is first replaced by D * (-j) = D.im - j D.re, so k1 takes D.im - D.re.
-  // Both forms are built as four operands and one adder, and rotate picks one at the end.
-  logic [16:0] plain_total;
-  logic [16:0] rotated_total;
+  assign b_im_inverse = ~17'(b_im);
+  assign final_sum = cross_sum ^ cross_carry ^ b_im_inverse;
+  assign final_carry = {(cross_sum[15:0] & cross_carry[15:0]) | (cross_sum[15:0] & b_im_inverse[15:0]) | (cross_carry[15:0] & b_im_inverse[15:0]), 1'b0};
 
-  fft_sum4 u_plain (
-    .add_first   (17'(a_re)),
-    .add_second  (17'(a_im)),
-    .sub_first   (17'(b_re)),
-    .sub_second  (17'(b_im)),
-    .total       (plain_total)
+  fft_adder #(
+    .WIDTH (17)
+  ) u_diff_total (
+    .first    (final_sum),
+    .second   (final_carry),
+    .carry_in (1'b1),
+    .total    (diff_total)
   );
-
-  fft_sum4 u_rotated (
-    .add_first   (17'(a_im)),
-    .add_second  (17'(b_re)),
-    .sub_first   (17'(a_re)),
-    .sub_second  (17'(b_im)),
-    .total       (rotated_total)
-  );
-
-  assign diff_total = rotate ? rotated_total : plain_total;
 
   logic [31:0]        sum_p1;
   logic               round_p1;
-  logic               load_p1;
   logic               square_p1;
   logic signed [16:0] k1_a;
   logic signed [16:0] k1_b;
@@ -84,10 +100,10 @@ module fft_butterfly (
   logic signed [16:0] re_b;
   logic signed [16:0] im_a;
   logic signed [16:0] im_b;
+
   always_ff @(posedge clk) begin
     sum_p1 <= {sum_im, sum_re};
     round_p1 <= ~load & ~square;
-    load_p1 <= load;
     square_p1 <= square;
     if (load) begin
       k1_a <= 17'd1;
@@ -106,9 +122,9 @@ module fft_butterfly (
     end else begin
       k1_a <= diff_total;
       k1_b <= 17'($signed(twiddle_cos));
-      re_a <= rotate ? 17'(neg_re) : 17'(diff_im);
+      re_a <= rotate_p1 ? 17'(neg_re) : 17'(diff_im);
       re_b <= twiddle_diff;
-      im_a <= rotate ? 17'(neg_im) : 17'(neg_re);
+      im_a <= rotate_p1 ? 17'(neg_im) : 17'(neg_re);
       im_b <= twiddle_sum;
     end
   end
@@ -148,7 +164,6 @@ module fft_butterfly (
   );
 
   logic [31:0] sum_p2;
-  logic        load_p2;
   logic        square_p2;
   logic [31:0] k1_sum_p2;
   logic [31:0] k1_carry_p2;
@@ -160,7 +175,6 @@ module fft_butterfly (
   // In the last stage the imaginary-part multiplier is idle and its register carries D.
   always_ff @(posedge clk) begin
     sum_p2 <= sum_p1;
-    load_p2 <= load_p1;
     square_p2 <= square_p1;
     k1_sum_p2 <= k1_sum;
     k1_carry_p2 <= k1_carry;
@@ -170,7 +184,9 @@ module fft_butterfly (
     im_carry_p2 <= im_carry;
   end
 
-  // THIRD STAGE: FINAL ADD AND FORMAT
+  // THIRD STAGE: CARRY-SAVE STEPS AND LOW HALF
+  // The final add is split at bit 16 over two stages, so no adder is wider than 16 bits.
+  // In the last stage the imaginary high half is idle and its registers carry D.
   logic [31:0] re_sum1;
   logic [31:0] re_carry1;
   logic [31:0] re_sum2;
@@ -179,8 +195,10 @@ module fft_butterfly (
   logic [31:0] im_carry1;
   logic [31:0] im_sum2;
   logic [31:0] im_carry2;
-  logic [31:0] total_re;
-  logic [17:0] total_im;                // bits 31:14 of the sum
+  logic [16:0] re_low;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [16:0] im_low;                  // bits 13:0 only feed the carry
+  // verilator lint_on UNUSEDSIGNAL
 
   assign re_sum1 = k1_sum_p2 ^ k1_carry_p2 ^ re_sum_p2;
   assign re_carry1 = ((k1_sum_p2 & k1_carry_p2) | (k1_sum_p2 & re_sum_p2) | (k1_carry_p2 & re_sum_p2)) << 1;
@@ -192,40 +210,84 @@ module fft_butterfly (
   assign im_sum2 = im_sum1 ^ im_carry1 ^ im_carry_p2;
   assign im_carry2 = ((im_sum1 & im_carry1) | (im_sum1 & im_carry_p2) | (im_carry1 & im_carry_p2)) << 1;
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic [31:0] total_im_full;                 // bits 13:0 only feed the carries
-  // verilator lint_on UNUSEDSIGNAL
-
   fft_adder #(
-    .WIDTH (32)
-  ) u_total_re (
-    .first    (re_sum2),
-    .second   (re_carry2),
+    .WIDTH (17)
+  ) u_re_low (
+    .first    ({1'b0, re_sum2[15:0]}),
+    .second   ({1'b0, re_carry2[15:0]}),
     .carry_in (1'b0),
-    .total    (total_re)
+    .total    (re_low)
   );
 
   fft_adder #(
-    .WIDTH (32)
-  ) u_total_im (
-    .first    (im_sum2),
-    .second   (im_carry2),
+    .WIDTH (17)
+  ) u_im_low (
+    .first    ({1'b0, im_sum2[15:0]}),
+    .second   ({1'b0, im_carry2[15:0]}),
     .carry_in (1'b0),
-    .total    (total_im_full)
+    .total    (im_low)
   );
 
-  assign total_im = total_im_full[31:14];
+  logic [31:0] sum_p3;
+  logic        square_p3;
+  logic [16:0] re_low_p3;               // bits 15:0 and the carry into bit 16
+  logic [2:0]  im_low_p3;               // bits 15:14 and the carry into bit 16
+  logic [15:0] re_high_sum;
+  logic [15:0] re_high_carry;
+  logic [15:0] im_high_sum;
+  logic [15:0] im_high_carry;
 
   always_ff @(posedge clk) begin
-    x <= sum_p2;
-    magnitude <= total_re;
+    sum_p3 <= sum_p2;
+    square_p3 <= square_p2;
+    re_low_p3 <= re_low;
+    im_low_p3 <= im_low[16:14];
+    re_high_sum <= re_sum2[31:16];
+    re_high_carry <= re_carry2[31:16];
     if (square_p2) begin
-      y <= im_sum_p2;
-    end else if (load_p2) begin
-      y <= {total_im[17:2], total_re[31:16]};
+      im_high_sum <= im_sum_p2[31:16];
+      im_high_carry <= im_sum_p2[15:0];
     end else begin
-      y <= {total_im[15:0], total_re[29:14]};
+      im_high_sum <= im_sum2[31:16];
+      im_high_carry <= im_carry2[31:16];
     end
   end
+
+  // FOURTH STAGE: HIGH HALF
+  // Both sums are kept from bit 14 up (the real part whole, as the magnitude), and each
+  // user takes its own field: bits 29:14 of a butterfly product, 31:16 of a window product.
+  logic [15:0] re_high;
+  logic [15:0] im_high;
+  logic [17:0] high_im;                 // bits 31:14 of the imaginary sum
+
+  fft_adder #(
+    .WIDTH (16)
+  ) u_re_high (
+    .first    (re_high_sum),
+    .second   (re_high_carry),
+    .carry_in (re_low_p3[16]),
+    .total    (re_high)
+  );
+
+  fft_adder #(
+    .WIDTH (16)
+  ) u_im_high (
+    .first    (im_high_sum),
+    .second   (im_high_carry),
+    .carry_in (im_low_p3[2]),
+    .total    (im_high)
+  );
+
+  always_ff @(posedge clk) begin
+    x <= sum_p3;
+    magnitude <= {re_high, re_low_p3[15:0]};
+    high_im <= {im_high, im_low_p3[1:0]};
+    if (square_p3) begin
+      difference <= {im_high_sum, im_high_carry};
+    end
+  end
+
+  assign product = {high_im[15:0], magnitude[29:14]};
+  assign windowed = {high_im[17:2], magnitude[31:16]};
 
 endmodule

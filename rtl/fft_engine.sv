@@ -35,11 +35,11 @@ module fft_engine #(
   end
 
   // Last count of each phase. The load issues 256 window reads, 256 capture reads two
-  // cycles behind them and 256 store writes from count 9; a stage issues 256 reads and
-  // writes each result five cycles later; stage 9 adds two cycles for the peak list.
-  localparam logic [8:0] LOAD_LAST = 9'd263;
-  localparam logic [8:0] STAGE_LAST = 9'd260;
-  localparam logic [8:0] FINAL_LAST = 9'd262;
+  // cycles behind them and 256 store writes from count 10; a stage issues 256 reads and
+  // writes each result six cycles later; stage 9 adds two cycles for the peak list.
+  localparam logic [8:0] LOAD_LAST = 9'd264;
+  localparam logic [8:0] STAGE_LAST = 9'd261;
+  localparam logic [8:0] FINAL_LAST = 9'd263;
 
   // CLOCK GATE
   logic gated_clk;
@@ -100,7 +100,7 @@ module fft_engine #(
   // LOAD ISSUE
   // Window words 2j, 2j+1, 254-2j, 255-2j are read at counts 4j..4j+3 and capture words
   // j, 255-j, j+128, 127-j two counts later, so the pairs that share window words are
-  // neighbours. Store writes follow at counts 4j+9..4j+12.
+  // neighbours. Store writes follow at counts 4j+10..4j+13.
   logic       window_issue;
   logic       capture_issue;
   logic       load_write_issue;
@@ -114,14 +114,14 @@ module fft_engine #(
 
   assign window_issue = busy & loading & ~count[8];
   assign capture_issue = busy & loading & (count >= 9'd2) & (count <= 9'd257);
-  assign load_write_issue = busy & loading & (count >= 9'd8);
+  assign load_write_issue = busy & loading & (count >= 9'd9);
   assign capture_index = count[7:0] - 8'd2;
 
   assign window_address = {count[1], count[7:2] ^ {6{count[1]}}, count[0]};
   assign capture_address = {capture_index[1] ^ capture_index[0], capture_index[0], capture_index[7:2] ^ {6{capture_index[0]}}};
 
-  assign write_group = count[7:2] - 6'd2;
-  assign write_step = count[1:0];
+  assign write_group = 6'((count - 9'd9) >> 2);
+  assign write_step = 2'(count - 9'd9);
   assign load_address = {write_step[1], write_group ^ {6{write_step[1]}}, write_step[0]};
   assign load_swap = ^{write_group, write_step};
 
@@ -204,19 +204,19 @@ module fft_engine #(
   end
 
   // WRITE TOKEN PIPELINE
-  // One token per read, from the read register (P0) to the final add (P3).
-  logic       token_valid [4];
-  logic [3:0][1:0][7:0] token_address;
-  logic       token_swap [4];
+  // One token per read, from the read register (P0) to the high half of the final add (P4).
+  logic       token_valid [5];
+  logic [4:0][1:0][7:0] token_address;
+  logic       token_swap [5];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      for (int t = 0; t < 4; t++) begin
+      for (int t = 0; t < 5; t++) begin
         token_valid[t] <= 1'b0;
       end
     end else begin
       token_valid[0] <= read_store;
-      for (int t = 1; t < 4; t++) begin
+      for (int t = 1; t < 5; t++) begin
         token_valid[t] <= token_valid[t - 1];
       end
     end
@@ -225,7 +225,7 @@ module fft_engine #(
   always_ff @(posedge gated_clk) begin
     token_address[0] <= read_address;
     token_swap[0] <= read_swap;
-    for (int t = 1; t < 4; t++) begin
+    for (int t = 1; t < 5; t++) begin
       token_address[t] <= token_address[t - 1];
       token_swap[t] <= token_swap[t - 1];
     end
@@ -244,13 +244,13 @@ module fft_engine #(
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= load_write_issue | token_valid[3];
+      write_valid <= load_write_issue | token_valid[4];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     write_load <= load_write_issue;
-    write_final <= final_stage & token_valid[3];
+    write_final <= final_stage & token_valid[4];
     write_pair <= ~loading & ~stage[0];
     write_sub <= write_step;
     if (loading) begin
@@ -258,8 +258,8 @@ module fft_engine #(
       write_address[1] <= load_address;
       write_swap <= load_swap;
     end else begin
-      write_address <= token_address[3];
-      write_swap <= token_swap[3];
+      write_address <= token_address[4];
+      write_swap <= token_swap[4];
     end
   end
 
@@ -367,9 +367,9 @@ module fft_engine #(
 
   // BUTTERFLIES
   // Butterfly b takes the word of bank b. The word w2 of a stage is in the bank of opposite
-  // parity to the count, and its butterfly multiplies by -j. Macro outputs pass at most a
-  // multiplexer before a register, because synthesis does not see their clock-to-output
-  // delay and would slow any longer path behind them.
+  // parity to the count, and its butterfly multiplies by -j. Macro outputs pass only
+  // multiplexers and one carry-save step before a register, because synthesis does not see
+  // their clock-to-output delay and would slow a longer path behind them.
   logic [1:0]  shift;
   logic [63:0] pair_rdata [2];
   logic [31:0] twiddle;
@@ -378,7 +378,9 @@ module fft_engine #(
   logic [16:0] twiddle_diff;
   logic [16:0] twiddle_sum;
   logic [31:0] butterfly_x [2];
-  logic [31:0] butterfly_y [2];
+  logic [31:0] butterfly_product [2];
+  logic [31:0] butterfly_windowed [2];
+  logic [31:0] butterfly_difference [2];
   logic [31:0] butterfly_magnitude [2];
 
   assign pair_rdata[0] = stage[0] ? store_rdata[2] : store_rdata[0];
@@ -390,6 +392,7 @@ module fft_engine #(
 
   assign twiddle_cos = twiddle[15:0];
   assign twiddle_sin = twiddle[31:16];
+
   fft_adder #(
     .WIDTH (17)
   ) u_twiddle_diff (
@@ -415,20 +418,22 @@ module fft_engine #(
       .square       (final_stage),
       .shift        (shift),
       .word         (pair_rdata[b]),
-      .rotate       (token_swap[1] ^ 1'(b)),
+      .rotate       (token_swap[0] ^ 1'(b)),
       .twiddle_cos  (twiddle_cos),
       .twiddle_diff (twiddle_diff),
       .twiddle_sum  (twiddle_sum),
       .samples      (cap_rd_data[32 * b +: 32]),
       .window       (coefficient_lanes[32 * b +: 32]),
       .x            (butterfly_x[b]),
-      .y            (butterfly_y[b]),
+      .product      (butterfly_product[b]),
+      .windowed     (butterfly_windowed[b]),
+      .difference   (butterfly_difference[b]),
       .magnitude    (butterfly_magnitude[b])
     );
   end
 
   // LOAD STAGING
-  // Windowed words leave the butterflies seven counts after their capture read, in the
+  // Windowed words leave the butterflies eight counts after their capture read, in the
   // order j, 255-j, j+128, 127-j. Of j+128 only lanes 2 and 3 are kept, because lanes 0 and
   // 1 are written straight from the butterfly outputs.
   logic [63:0] windowed;
@@ -436,14 +441,12 @@ module fft_engine #(
   logic [63:0] stage_mirror_high;
   logic [31:0] stage_upper;
   logic [63:0] stage_mirror_low;
-  logic [1:0]  arriving;
 
-  assign windowed = {butterfly_y[1], butterfly_y[0]};
-  assign arriving = count[1:0] + 2'd1;
+  assign windowed = {butterfly_windowed[1], butterfly_windowed[0]};
 
   always_ff @(posedge gated_clk) begin
     if (loading) begin
-      case (arriving)
+      case (count[1:0])
         2'd0: stage_first <= windowed;
         2'd1: stage_mirror_high <= windowed;
         2'd2: stage_upper <= windowed[63:32];
@@ -475,14 +478,14 @@ module fft_engine #(
       bank_wdata[0] = write_swap ? load_word[1] : load_word[0];
       bank_wdata[1] = write_swap ? load_word[0] : load_word[1];
     end else if (write_final) begin
-      bank_wdata[0] = {butterfly_y[0], butterfly_x[0]};
-      bank_wdata[1] = {butterfly_y[1], butterfly_x[1]};
+      bank_wdata[0] = {butterfly_difference[0], butterfly_x[0]};
+      bank_wdata[1] = {butterfly_difference[1], butterfly_x[1]};
     end else if (write_swap) begin
-      bank_wdata[0] = {butterfly_y[0], butterfly_y[1]};
+      bank_wdata[0] = {butterfly_product[0], butterfly_product[1]};
       bank_wdata[1] = {butterfly_x[0], butterfly_x[1]};
     end else begin
       bank_wdata[0] = {butterfly_x[1], butterfly_x[0]};
-      bank_wdata[1] = {butterfly_y[1], butterfly_y[0]};
+      bank_wdata[1] = {butterfly_product[1], butterfly_product[0]};
     end
   end
 
@@ -495,7 +498,6 @@ module fft_engine #(
   logic        above_quarter;
   logic        above_half;
   logic [127:0] outputs;
-  logic [7:0]  output_enable;
   logic [15:0] component [8];
   logic [7:0]  component_quarter;
   logic [7:0]  component_half;
@@ -506,19 +508,18 @@ module fft_engine #(
       windowed_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      windowed_valid <= loading & (count >= 9'd6) & (count <= 9'd261);
-      stage_valid <= token_valid[3];
+      windowed_valid <= loading & (count >= 9'd7) & (count <= 9'd262);
+      stage_valid <= token_valid[4];
     end
   end
 
-  assign outputs = {butterfly_y[1], butterfly_x[1], butterfly_y[0], butterfly_x[0]};
-  assign output_enable = {{2{windowed_valid | stage_valid}}, {2{stage_valid}}, {2{windowed_valid | stage_valid}}, {2{stage_valid}}};
+  assign outputs = windowed_valid ? {windowed, 64'd0} : {butterfly_product[1], butterfly_x[1], butterfly_product[0], butterfly_x[0]};
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       component[c] = outputs[16 * c +: 16];
-      component_quarter[c] = output_enable[c] & (($signed(component[c]) > 16'sd8192) | ($signed(component[c]) < -16'sd8192));
-      component_half[c] = output_enable[c] & (($signed(component[c]) > 16'sd16384) | ($signed(component[c]) < -16'sd16384));
+      component_quarter[c] = ($signed(component[c]) > 16'sd8192) | ($signed(component[c]) < -16'sd8192);
+      component_half[c] = ($signed(component[c]) > 16'sd16384) | ($signed(component[c]) < -16'sd16384);
     end
   end
 
@@ -535,19 +536,20 @@ module fft_engine #(
       above_half <= 1'b0;
       shift <= next_shift;
       exponent <= exponent + 5'(next_shift);
-    end else begin
+    end else if (windowed_valid || stage_valid) begin
       above_quarter <= above_quarter | (|component_quarter);
       above_half <= above_half | (|component_half);
     end
   end
 
   // PEAK LIST
-  // Bin 2c comes from the butterfly on w1, in the bank of the count's parity.
+  // Bin 2c comes from the butterfly on w1, in the bank of the count's parity. The tracker
+  // has its own copy of the write swap, which is updated in stage 9 only.
   logic magnitude_swap;
 
   always_ff @(posedge gated_clk) begin
     if (final_stage) begin
-      magnitude_swap <= token_swap[3];
+      magnitude_swap <= token_swap[4];
     end
   end
 

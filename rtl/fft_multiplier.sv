@@ -2,7 +2,7 @@
 module fft_multiplier (
   input  logic signed [16:0] multiplicand,
   input  logic signed [16:0] multiplier,
-  input  logic              round,         // adds 2^13
+  input  logic              round,          // adds 2^13
   output logic [31:0]        sum,
   output logic [31:0]        carry
 );

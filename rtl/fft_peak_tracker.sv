@@ -31,22 +31,13 @@ module fft_peak_tracker (
   logic        tone_odd;
   logic        tone_even;
 
-  // One subtraction per pair gives both orders: borrow means less, no borrow and a
-  // nonzero difference means greater.
-  logic [32:0] first_second;
-  logic [32:0] previous_first;
-  logic [32:0] previous_second;
-
-  assign first_second = {1'b0, magnitude_first} - {1'b0, magnitude_second};
-  assign previous_first = {1'b0, previous_odd} - {1'b0, magnitude_first};
-  assign previous_second = {1'b0, previous_odd} - {1'b0, magnitude_second};
-
-  assign first_less = first_second[32];
-  assign first_greater = ~first_second[32] & (|first_second[31:0]);
-  assign previous_below_first = previous_first[32];
-  assign previous_above_first = ~previous_first[32] & (|previous_first[31:0]);
-  assign previous_below_second = previous_second[32];
-  assign previous_above_second = ~previous_second[32] & (|previous_second[31:0]);
+  // Each pair needs one magnitude comparator; the opposite order follows from an equality test.
+  assign first_greater = magnitude_first > magnitude_second;
+  assign first_less = ~first_greater & (magnitude_first != magnitude_second);
+  assign previous_above_first = previous_odd > magnitude_first;
+  assign previous_below_first = ~previous_above_first & (previous_odd != magnitude_first);
+  assign previous_above_second = previous_odd > magnitude_second;
+  assign previous_below_second = ~previous_above_second & (previous_odd != magnitude_second);
 
   assign across_greater = swap ? previous_above_second : previous_above_first;
   assign across_less = swap ? previous_below_second : previous_below_first;
