@@ -261,11 +261,13 @@ The saturation matters only for three members at full negative scale, where
 K[3] x 3 = 32769 gives -32769. Fault CM is set when ``|cm|`` > CM_THRESH.
 
 A strobe reaches the lanes at different times, so a mean taken between two lanes' tags
-would mix two origins. We suspend common-mode samples for a strobe episode. When an
-enabled lane pops a tagged word and no episode is active, an episode starts with the
-expected mask E set to the enabled lanes that are not stalled, less that lane. A lane's
-bit in E clears when it pops its tagged word, times out, is disabled or stalls. The
-episode ends when E is 0.
+would mix two origins. We suspend common-mode samples for a strobe episode. Each
+accepted strobe marks every enabled lane that is available (not stalled and not timed
+out) as owing a tag. A lane's mark clears when it pops a tagged word, stalls, times out or
+is disabled. The episode opens at the first popped tag of a lane that owes one and ends
+when no lane owes a tag. A lane whose tag was discarded by a reset, or that was silent at
+the strobe, therefore never holds an episode open, and a tag popped late never reopens
+one for lanes that have already answered.
 
 Lanes at +300 and -300 ppm drift one word apart every 1,667 words and spread-spectrum
 wander reaches tens of words, so lockstep pops are not used. Each ``latest`` value is at

@@ -156,7 +156,8 @@ class DeskewTie:
         self.cm_thresh = cm_thresh
         self.lanes = [LaneState() for _ in range(4)]
         self.latest = [0] * 4
-        self.expected = 0                # strobe episode mask E
+        self.owed = 0                    # lanes that owe a tag to the last strobe
+        self.episode = False             # strobe episode open
 
     def lane_cycle(self, n, word, stalled, enabled, faults):
         # returns (sample, tagged, timed_out)
@@ -169,10 +170,9 @@ class DeskewTie:
             lane.restart = True
             lane.idle = 0
 
-        # RESET is raised once, at the start of the handshake
+        # RESET is raised in every cycle of the handshake
         if stalled:
-            if not lane.stalled:
-                faults.add(4 * n + FAULT_RESET)
+            faults.add(4 * n + FAULT_RESET)
             lane.stalled = True
             lane.member = False
             lane.restart = True
@@ -213,8 +213,8 @@ class DeskewTie:
         self.latest[n] = tie
         return (tie, word.tag), bool(word.tag), False
 
-    def step(self, pops, stalled=(0, 0, 0, 0), lane_en=(1, 1, 1, 1)):
-        # pops: per lane None or a LaneWord popped this core cycle
+    def step(self, pops, stalled=(0, 0, 0, 0), lane_en=(1, 1, 1, 1), strobe=False):
+        # pops: per lane None or a LaneWord popped this core cycle; strobe: a strobe was accepted
         faults = set()
         samples = [None] * 4
         tagged = 0
@@ -227,16 +227,18 @@ class DeskewTie:
             if lane_en[n] and not stalled[n] and not timed_out:
                 available |= 1 << n
 
-        # strobe episode
-        if self.expected:
-            self.expected &= available & ~tagged
-        elif tagged and self.strobe_episodes:
-            self.expected = available & ~tagged
+        # strobe episode: each strobe marks the available lanes as owing a tag; the episode opens
+        # at the first owed tag and closes once no available lane owes one
+        enabled = sum(1 << n for n in range(4) if lane_en[n])
+        owed = enabled & available if strobe else self.owed & ~tagged & available
+        opened = self.episode or bool(tagged & self.owed)
+        self.episode = self.strobe_episodes and opened and owed != 0
+        self.owed = owed
 
         # common mode
         cm = None
         members = [n for n in range(4) if self.lanes[n].member]
-        if members and not self.expected and samples[members[0]] is not None:
+        if members and not self.episode and samples[members[0]] is not None:
             # three members near -32768 give -32769, so the mean saturates
             total = sum(self.latest[n] for n in members)
             cm = sat16((total * CM_WEIGHT[len(members)]) >> 15)

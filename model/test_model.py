@@ -144,7 +144,7 @@ class TieTest(unittest.TestCase):
         for stalled in (1, 1, 1, 0):
             result = deskew.step([None] * 4, stalled=(stalled, 0, 0, 0), lane_en=(1, 0, 0, 0))
             faults.append(result.faults)
-        self.assertEqual(faults, [{model.FAULT_RESET}, set(), set(), set()])
+        self.assertEqual(faults, [{model.FAULT_RESET}, {model.FAULT_RESET}, {model.FAULT_RESET}, set()])
         result = deskew.step([word(50), None, None, None], lane_en=(1, 0, 0, 0))
         self.assertEqual(result.samples[0], (0, 0))
         self.assertEqual(result.lane_status & 0b1001, 0b1000)
@@ -183,7 +183,8 @@ class CommonModeTest(unittest.TestCase):
         deskew = model.DeskewTie(freq_shift=0, strobe_episodes=strobe_episodes)
         code = [0] * 4
         generation = [0] * 4
-        tag_cycle = {0: [0, 2, 5, 1], 1: [700, 706, 703, 711]}
+        strobe_cycles = (0, 690)
+        tag_cycle = {0: [3, 5, 8, 4], 1: [700, 706, 703, 711]}
         mixed = 0
         formed = 0
         for cycle in range(760):
@@ -195,7 +196,7 @@ class CommonModeTest(unittest.TestCase):
                     pops[lane] = word(code[lane], tag=int(strobe is not None))
                     if strobe is not None:
                         generation[lane] = strobe
-            result = deskew.step(pops)
+            result = deskew.step(pops, strobe=cycle in strobe_cycles)
             if result.cm is not None:
                 formed += 1
                 mixed += len(set(generation)) > 1
@@ -210,15 +211,30 @@ class CommonModeTest(unittest.TestCase):
         formed, mixed = self.strobe_run(False)
         self.assertGreater(mixed, 0)
 
+    def test_episode_not_reopened_by_late_tag(self):
+        # two lanes restart after a silence: each popped tag answers the strobe once, so the
+        # second lane's tag must not open an episode that waits for the first lane again
+        deskew = model.DeskewTie(freq_shift=0)
+        for cycle in range(40):
+            deskew.step([None] * 4, lane_en=(1, 1, 0, 0))
+        deskew.step([None] * 4, lane_en=(1, 1, 0, 0), strobe=True)
+        deskew.step([word(0, tag=1), None, None, None], lane_en=(1, 1, 0, 0))
+        deskew.step([word(1), word(0, tag=1), None, None], lane_en=(1, 1, 0, 0))
+        formed = [deskew.step([word(2 + cycle), word(1 + cycle), None, None], lane_en=(1, 1, 0, 0)).cm
+                  for cycle in range(8)]
+        self.assertTrue(all(cm is not None for cm in formed))
+
     def test_episode_ends_on_timeout(self):
         deskew = model.DeskewTie(freq_shift=0)
+        deskew.step([None] * 4, lane_en=(1, 1, 0, 0), strobe=True)
         deskew.step([word(0, tag=1)] * 2 + [None] * 2, lane_en=(1, 1, 0, 0))
+        deskew.step([None] * 4, lane_en=(1, 1, 0, 0), strobe=True)
         deskew.step([word(5, tag=1), None, None, None], lane_en=(1, 1, 0, 0))
         formed = []
         for cycle in range(40):
             formed.append(deskew.step([word(10 + cycle), None, None, None], lane_en=(1, 1, 0, 0)).cm)
-        self.assertTrue(all(cm is None for cm in formed[:30]))
-        self.assertIsNotNone(formed[30])
+        self.assertTrue(all(cm is None for cm in formed[:29]))
+        self.assertIsNotNone(formed[29])
 
 
 # HISTOGRAM

@@ -67,6 +67,8 @@ module cotopaxi_jm #(
   logic              cfg_rst;
   logic              snap_strobe_q;
   logic              snap_toggle;
+  logic              snap_toggle_seen;
+  logic              snap_accepted;
 
   logic [3:0]        pop_valid;
   logic [3:0][37:0]  pop_word;
@@ -169,6 +171,17 @@ module cotopaxi_jm #(
     snap_strobe_q <= snap_strobe;
   end
 
+  // Accepted strobe, one cycle after the toggle moves
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      snap_toggle_seen <= 1'b0;
+    end else begin
+      snap_toggle_seen <= snap_toggle;
+    end
+  end
+
+  assign snap_accepted = snap_toggle ^ snap_toggle_seen;
+
   // LANE FRONT ENDS
   lane_frontend u_lane0 (
     .rclk        (rclk0),
@@ -245,6 +258,7 @@ module cotopaxi_jm #(
     .pop_valid     (pop_valid),
     .pop_word      (pop_word),
     .stalled       (stalled),
+    .strobe        (snap_accepted),
     .lane_en       (lane_en),
     .freq_shift    (freq_shift),
     .vote_gain     (vote_gain),

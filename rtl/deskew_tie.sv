@@ -5,6 +5,7 @@ module deskew_tie (
   input  logic [3:0]       pop_valid,
   input  logic [3:0][37:0] pop_word,
   input  logic [3:0]       stalled,
+  input  logic             strobe,          // a snapshot strobe was accepted this cycle
   input  logic [3:0]       lane_en,
   input  logic [3:0]       freq_shift,
   input  logic [3:0]       vote_gain,
@@ -53,14 +54,17 @@ module deskew_tie (
   logic [LANES-1:0] restart_pending;
   logic [5:0]       idle_count [LANES];
   logic [7:0]       previous_code [LANES];
-  logic [LANES-1:0] episode_expected;
+  logic [LANES-1:0] tag_owed;
+  logic             episode_open;
 
   logic [LANES-1:0] enabled_next;
   logic [LANES-1:0] member_next;
   logic [LANES-1:0] locked_next;
   logic [LANES-1:0] restart_next;
   logic [5:0]       idle_next [LANES];
+  logic [LANES-1:0] owed_next;
   logic [LANES-1:0] expected_next;
+  logic             episode_next;
   logic [LANES-1:0] sample_now;
   logic [LANES-1:0] restart_now;
   logic [LANES-1:0] tag_popped;
@@ -150,19 +154,22 @@ module deskew_tie (
   end
 
   // Strobe episode: no common-mode sample until every expected lane has popped its tag.
+  // Each accepted strobe marks the available lanes as owing a tag. The episode opens at the first
+  // owed tag and closes once no available lane owes one, so a mean never mixes two origins. A lane
+  // that stalls or times out owes nothing, because its tag may have been discarded.
   always_comb begin
-    if (episode_expected != '0) begin
-      expected_next = episode_expected & available & ~tag_popped;
-    end else if (tag_popped != '0) begin
-      expected_next = available & ~tag_popped;
+    if (strobe) begin
+      owed_next = lane_en & available;
     end else begin
-      expected_next = '0;
+      owed_next = tag_owed & ~tag_popped & available;
     end
+    expected_next = owed_next;
+    episode_next = (episode_open | ((tag_popped & tag_owed) != '0)) & (expected_next != '0);
   end
 
   // Reference lane is the lowest member
   assign reference_lane = member_next & (~member_next + 4'd1);
-  assign cm_form = (member_next != '0) & (expected_next == '0) & ((reference_lane & sample_now) != '0);
+  assign cm_form = (member_next != '0) & ~episode_next & ((reference_lane & sample_now) != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,7 +180,8 @@ module deskew_tie (
       for (int lane = 0; lane < LANES; lane++) begin
         idle_count[lane] <= '0;
       end
-      episode_expected <= '0;
+      tag_owed <= '0;
+      episode_open <= 1'b0;
     end else begin
       lane_enabled <= enabled_next;
       lane_member <= member_next;
@@ -182,7 +190,8 @@ module deskew_tie (
       for (int lane = 0; lane < LANES; lane++) begin
         idle_count[lane] <= idle_next[lane];
       end
-      episode_expected <= expected_next;
+      tag_owed <= owed_next;
+      episode_open <= episode_next;
     end
   end
 

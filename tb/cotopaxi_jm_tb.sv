@@ -111,12 +111,12 @@ module cotopaxi_jm_tb;
   endfunction
 
   task automatic finish_run();
-    $display("%s: %0d register and window checks", test_name, checks);
+    $display("%s: %0d values compared", test_name, checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $error("%0d mismatches", errors);
       $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
     end
     $finish;
   endtask
@@ -693,6 +693,7 @@ module cotopaxi_jm_tb;
     int shown;
     longint total;
     read_hist(engine, 0, 511);
+    checks += 514;
     shown = 0;
     total = 0;
     for (int b = 0; b < 512; b++) begin
@@ -798,7 +799,9 @@ module cotopaxi_jm_tb;
     longint below [512];
     longint above [512];
     longint observed_prefix [513];
+    int required_count;
     read_hist(engine, 0, 511);
+    checks += 514;
     for (int x = 0; x < 512; x++) begin
       for (int y = 0; y < 512; y++) begin
         range_required[x][y] = 0;
@@ -871,8 +874,10 @@ module cotopaxi_jm_tb;
       end
     end
     if (shown > 4) errors += shown - 4;
-    $display("%s: engine %0d holds %0d samples against %0d expected ranges (%0d bins %0d..%0d)", label, engine,
-             observed_prefix[512], cm_count, shown, low_bin, high_bin);
+    required_count = 0;
+    for (int i = 0; i < cm_count; i++) required_count += cm_required[i];
+    $display("%s: engine %0d holds %0d samples against %0d expected ranges, %0d of them required (%0d intervals fail in bins %0d..%0d)",
+             label, engine, observed_prefix[512], cm_count, required_count, shown, low_bin, high_bin);
   endtask
 
   // SNAPSHOT STROBE
@@ -1047,7 +1052,7 @@ module cotopaxi_jm_tb;
     real s;
     for (int n = 0; n < 512; n++) begin
       s = $sin(3.141592653589793 * n / 1024.0);
-      w[n] = $rtoi($floor(65535.0 * s * s + 0.5)) + ($test$plusargs("corrupt") && n == 100);
+      w[n] = $rtoi($floor(65535.0 * s * s + 0.5));
     end
     for (int i = 0; i < 256; i++) window_word[i] = (w[2 * i + 1] << 16) | w[2 * i];
     for (int e = 0; e < 256; e++) begin
@@ -1065,10 +1070,18 @@ module cotopaxi_jm_tb;
   // Starts a transform and waits for done; returns FFT_CYCLES.
   task automatic run_fft(input int lane, output int cycles);
     logic [31:0] data;
+    logic [31:0] running;
     int guard;
     write_reg(ADDR_FFT_CTRL, 32'h100 | lane);
     read_reg(ADDR_FFT_STATUS, data);
     if (data[0] !== 1'b1 || data[1] !== 1'b0) fail($sformatf("FFT_STATUS after START = 0x%08h, expected busy", data));
+    // START clears the peak list and the cycle count, which then counts up.
+    check_reg(ADDR_PEAK, 0);
+    check_reg(ADDR_PEAK + 16'd60, 0);
+    read_reg(ADDR_FFT_CYCLES, data);
+    running = data;
+    read_reg(ADDR_FFT_CYCLES, data);
+    if (running == 0 || data <= running || data > 2999) fail($sformatf("FFT_CYCLES while busy %0d then %0d", running, data));
     guard = 0;
     do begin
       #(200.0);
@@ -1089,6 +1102,7 @@ module cotopaxi_jm_tb;
     shown = 0;
     for (int k = 0; k < 1024; k += stride) begin
       read_reg(ADDR_SPECTRUM + 16'(4 * k), data);
+      checks++;
       expected = {16'(spec_im[k]), 16'(spec_re[k])};
       if (data !== expected) begin
         if (shown < 6) fail($sformatf("%s: spectrum bin %0d = 0x%08h, expected 0x%08h", label, k, data, expected));
@@ -1112,20 +1126,16 @@ module cotopaxi_jm_tb;
   logic [31:0] vector_meta [18];
   logic [31:0] vector_table [256];
 
-  function automatic bit file_present(string name);
-    int fd;
-    fd = $fopen(name, "r");
-    if (fd == 0) return 0;
-    $fclose(fd);
-    return 1;
-  endfunction
+  // A missing file leaves the sentinel in place, and the case then fails.
+  localparam logic [31:0] SENTINEL = 32'hDEAD_BEEF;
 
   task automatic load_vector_table(string name, bit twiddle);
-    if (!file_present(name)) begin
-      fail($sformatf("vector file %s missing", name));
+    vector_table[255] = SENTINEL;
+    $readmemh(name, vector_table);
+    if (vector_table[255] === SENTINEL) begin
+      fail($sformatf("vector file %s missing or short", name));
       return;
     end
-    $readmemh(name, vector_table);
     for (int i = 0; i < 256; i++) begin
       if (twiddle) twiddle_word[i] = vector_table[i];
       else window_word[i] = vector_table[i];
@@ -1140,13 +1150,16 @@ module cotopaxi_jm_tb;
     int cycles;
     int mismatches;
     prefix = {"tests/cases/fft_", name};
-    if (!file_present({prefix, "_in.hex"}) || !file_present({prefix, "_out.hex"}) || !file_present({prefix, "_meta.hex"})) begin
-      fail($sformatf("vector files for %s missing", name));
-      return;
-    end
+    vector_in[1023] = SENTINEL[15:0];
+    vector_out[1023] = SENTINEL;
+    vector_meta[17] = SENTINEL;
     $readmemh({prefix, "_in.hex"}, vector_in);
     $readmemh({prefix, "_out.hex"}, vector_out);
     $readmemh({prefix, "_meta.hex"}, vector_meta);
+    if (vector_in[1023] === SENTINEL[15:0] || vector_out[1023] === SENTINEL || vector_meta[17] === SENTINEL) begin
+      fail($sformatf("vector files for %s missing or short", name));
+      return;
+    end
     load_vector_table(vector_meta[0] == 0 ? "tests/cases/fft_window_hann.hex" : "tests/cases/fft_window_flat.hex", 0);
     for (int i = 0; i < 256; i++) write_reg(ADDR_WINDOW + 16'(4 * i), window_word[i]);
     for (int s = 0; s < 1024; s++) begin
@@ -1174,7 +1187,6 @@ module cotopaxi_jm_tb;
       spec_im[k] = sign_extend(vector_out[k] >> 16, 16);
     end
     ref_exponent = vector_meta[1];
-    if ($test$plusargs("corrupt")) begin spec_re[77] ^= 1; ref_peak_mag[3] ^= 1; ref_exponent ^= 1; vector_meta[0] = 0; end
     for (int p = 0; p < 8; p++) begin
       ref_peak_valid[p] = vector_meta[2 + 2 * p][31];
       ref_peak_bin[p] = vector_meta[2 + 2 * p][8:0];
@@ -1279,6 +1291,7 @@ module cotopaxi_jm_tb;
     shown = 0;
     for (int s = 0; s < 1024; s += stride) begin
       read_reg(ADDR_CAPTURE + 16'(n * 16'h1000) + 16'(4 * s), data);
+      checks++;
       if (data !== 32'(frame[s])) begin
         if (shown < 4) fail($sformatf("%s: capture lane %0d sample %0d = 0x%08h, expected 0x%08h", label, n, s, data, 32'(frame[s])));
         else errors++;
@@ -1381,6 +1394,8 @@ module cotopaxi_jm_tb;
     arm_start = $realtime;
     write_reg(ADDR_CAP_CTRL, 32'h28);
     arm_end = $realtime;
+    check_reg(ADDR_CAP_STATUS, 32'h78, 32'hFF);
+    check_reg(ADDR_CAP_CTRL, 32'h20);
     wait_capture_done(4'h8);
     alarm_watch = 0;
     check_fault(0, 32'h1FFFF, "workload");
@@ -1592,6 +1607,7 @@ module cotopaxi_jm_tb;
         end
       end
       if (obs_under != ref_under[engines[i]] || obs_over != ref_over[engines[i]]) fail("rdclr: under/over differ");
+      checks += 514;
       // A second read-and-clear pass must find every bin empty.
       for (int b = 0; b < 512; b += 7) begin
         read_reg(hist_addr(engines[i], b, 1), data);
@@ -1648,7 +1664,8 @@ module cotopaxi_jm_tb;
     end
   endtask
 
-  task automatic check_labels(int n, string label);
+  // Words before early_sure are counted surely as well.
+  task automatic check_labels(int n, string label, real early_sure = -1.0);
     int low [512];
     int high [512];
     real t;
@@ -1661,9 +1678,10 @@ module cotopaxi_jm_tb;
       t = word_time[n][k];
       if (t < none_before[n] || (t >= none_from[n] && t < none_to[n])) continue;
       high[word_vote[n][k] + 256]++;
-      if (t >= sure_from[n]) low[word_vote[n][k] + 256]++;
+      if (t >= sure_from[n] || t < early_sure) low[word_vote[n][k] + 256]++;
     end
     read_hist(n, 196, 316);
+    checks += 123;
     total = 0;
     for (int b = 196; b <= 316; b++) begin
       total += obs_hist[b];
@@ -1769,39 +1787,12 @@ module cotopaxi_jm_tb;
     none_from[lane] = assert_time + 4.0 * lane_period[lane];
     none_to[lane] = release_time;
     sure_from[lane] = release_time + 40.0;
-    check_labels_split(lane, assert_time - 30.0);
+    check_labels(lane, $sformatf("lane %0d reset", lane), assert_time - 30.0);
     other = (lane + 1) % 4;
     check_labels(other, $sformatf("lane %0d reset, lane %0d", lane, other));
     check_cm_continues(lane, release_time);
   endtask
 
-  // Counts words before 'early_sure' as sure, then applies the phase bounds.
-  task automatic check_labels_split(int n, real early_sure);
-    int low [512];
-    int high [512];
-    real t;
-    longint total;
-    for (int b = 0; b < 512; b++) begin
-      low[b] = 0;
-      high[b] = 0;
-    end
-    for (int k = phase_first[n]; k < word_count[n]; k++) begin
-      t = word_time[n][k];
-      if (t < none_before[n] || (t >= none_from[n] && t < none_to[n])) continue;
-      high[word_vote[n][k] + 256]++;
-      if (t >= sure_from[n] || t < early_sure) low[word_vote[n][k] + 256]++;
-    end
-    read_hist(n, 196, 316);
-    total = 0;
-    for (int b = 196; b <= 316; b++) begin
-      total += obs_hist[b];
-      if (obs_hist[b] < low[b] || obs_hist[b] > high[b]) begin
-        fail($sformatf("lane %0d reset: label bin %0d = %0d, expected %0d..%0d", n, b, obs_hist[b], low[b], high[b]));
-      end
-    end
-    if (obs_under != 0 || obs_over != 0) fail($sformatf("lane %0d reset: under/over %0d/%0d", n, obs_under, obs_over));
-    $display("lane %0d reset: lane %0d holds %0d words", n, n, total);
-  endtask
 
   // After a lane reset the other lanes stay members, so common-mode samples go on. A
   // false tag on the reset lane would open a strobe episode and stop them.
@@ -1870,7 +1861,13 @@ module cotopaxi_jm_tb;
     int guard;
     int tag_word;
     reset_phase_start();
-    wait_words(20);
+    // Registers away from their reset values, and a transform running, when the reset hits.
+    write_reg(ADDR_ALARM_EN, 32'h1F);
+    write_reg(ADDR_CM_THRESH, 32'h1234);
+    write_reg(ADDR_CAP_CTRL, 32'h60);
+    write_reg(ADDR_HIST_CFG, 32'h5_0321);
+    write_reg(ADDR_FFT_CTRL, 32'h103);
+    wait_words(10);
     // A read accepted just before the core reset is answered, with SLVERR or the data.
     cfg_step();
     s_axi_araddr = ADDR_ID;
@@ -2393,12 +2390,7 @@ module cotopaxi_jm_tb;
     check_reg(ADDR_HIST_UNDER + 16'd12, 0);
     // WSTRB other than 1111
     write_reg(ADDR_TIE_CFG, 32'h8);
-    foreach (unmapped[i]) begin
-      logic [3:0] strobe;
-      strobe = 4'(i);
-      if (strobe == 4'hF) continue;
-      write_expect(ADDR_TIE_CFG, 32'hFFFF_FF57, strobe, RESP_SLVERR);
-    end
+    for (int strobe = 0; strobe < 15; strobe++) write_expect(ADDR_TIE_CFG, 32'hFFFF_FF57, 4'(strobe), RESP_SLVERR);
     check_reg(ADDR_TIE_CFG, 32'h8);
     write_expect(ADDR_LANE_EN, 32'hF, 4'h1, RESP_SLVERR);
     check_reg(ADDR_LANE_EN, 0);
@@ -2474,6 +2466,10 @@ module cotopaxi_jm_tb;
     read_expect_error(ADDR_SPECTRUM + 16'd12);
     check_reg(ADDR_CAP_STATUS, 0, 32'hF);
     check_reg(ADDR_FFT_CTRL, 32'h1);
+    write_reg(ADDR_FFT_CTRL, 32'h3);
+    check_reg(ADDR_FFT_CTRL, 32'h3);
+    check_reg(ADDR_FFT_STATUS, 32'h1, 32'h3);
+    write_reg(ADDR_FFT_CTRL, 32'h1);
     do begin
       #(100.0);
       read_reg(ADDR_FFT_STATUS, data);
@@ -2486,6 +2482,8 @@ module cotopaxi_jm_tb;
     for (int s = 0; s < 4; s++) check_reg(ADDR_CAPTURE + 16'h3000 + 16'(4 * s), 32'(s + 100));
     read_reg(ADDR_SPECTRUM + 16'd12, data);
     // Order rules while a capture is armed
+    write_reg(ADDR_CAP_CTRL, 32'h4);
+    check_reg(ADDR_CAP_STATUS, 32'h4, 32'hFF);
     write_reg(ADDR_CAP_CTRL, 32'h4);
     check_reg(ADDR_CAP_STATUS, 32'h4, 32'hFF);
     check_reg(ADDR_CAP_CTRL, 0);
