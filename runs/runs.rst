@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with the constraints of the
+``func`` mode, in ps. Runs before routing have no DRC count and use placement
+parasitics with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 10 10 10 10 8 12
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `bench_strobe_episode <bench_strobe_episode.rst>`_
+     - 66d3ec6, d5d7ea0
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `mutants_first <mutants_first.rst>`_
+     - d5d7ea0
+     - RTL mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `placement <placement.rst>`_
+     - d5d7ea0
+     - detailed placement
+     - -20.1 (clk_core)
+     - -873.4
+     - not judged
+     - not routed
+     - not routed
+     - 8,909 um2 cells, 9,129 um2 macros
