@@ -988,53 +988,60 @@ loaded with 10 fF in both modes. All ports with a budget are registered at the p
 Instance ledger
 ---------------
 
+The plan's ledger is kept beside the counts measured at the first full synthesis and
+placement (RTL of commit d5d7ea0, ORFS hierarchical synthesis at 888.9 ps, the placement
+run in runs/placement.rst). Measured counts include each unit's macros.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 15 20
+   :widths: 40 10 16 18
 
    * - Unit
      - Copies
-     - Each
-     - Instances
+     - Planned instances
+     - Synthesized cells
    * - lane_frontend
      - 4
-     - 2,000
      - 8,000
+     - 15,707
    * - deskew_tie
      - 1
      - 5,000
-     - 5,000
+     - 7,954
    * - hist_engine
      - 5
-     - 1,800
      - 9,000
-   * - capture_buf
-     - 4
-     - 600
+     - 15,528
+   * - capture_buf, axil_slave and top-level logic
+     - 
      - 2,400
+     - 3,060
    * - fft_engine, BUTTERFLIES = 2
      - 1
      - 15,000
-     - 15,000
-   * - axil_slave and csr_block
+     - 24,098
+   * - csr_block
      - 1
      - 4,000
-     - 4,000
-   * - Clock tree, hold and repair buffers
+     - 2,669
+   * - Port, repair and placement buffers, ties
      -
-     -
-     - 8,000
-   * - Total
-     -
+     - 8,000 (with the clock tree and hold)
+     - 1,439 repair buffers after placement
+   * - Total before taps
      -
      - 51,400
+     - 70,455 placed (69,016 synthesized)
 
-The last row is large because the 2,116 non-clock macro inputs each need about 50 ps
-of hold at every corner, and shift-mode hold on about 9,000 scan flops takes about one
-buffer for four flops. These are estimates. The measured counts after synthesis,
-placement and hold repair replace them here. If the design is off the planned size
-with two butterflies, the size is corrected in this document, never padded.
-
+With 6,117 taps the placed design holds 76,572 instances, against the planned estimate
+of about 50,000. The clock tree and hold buffers are not in the measured column yet.
+The largest differences are the lane front ends, whose 16 x 38 buffer array needs a
+hold multiplexer on every flop (the library has no enable flop), and the FFT, whose two
+butterflies hold six 17 x 17 multipliers (about 13,000 cells) and whose peak tracker
+holds 3,300. With one butterfly the design would be about 8,000 instances smaller, still
+far from 50,000, and a transform would take about 5,500 cycles against the limit of
+2,999. BUTTERFLIES therefore stays at 2, and this ledger, not the design, is corrected,
+as review item DR-11 requires.
 
 Scan
 ====
