@@ -1,0 +1,6 @@
+create_clock -name clk_core -period 888.889 [get_ports clk_core]
+create_clock -name clk_cfg -period 1777.778 [get_ports clk_cfg]
+create_clock -name rclk0 -period 1140 [get_ports rclk0]
+create_clock -name rclk1 -period 1140 [get_ports rclk1]
+create_clock -name rclk2 -period 1140 [get_ports rclk2]
+create_clock -name rclk3 -period 1140 [get_ports rclk3]
