@@ -1768,6 +1768,47 @@ module cotopaxi_jm_tb;
     end
   endtask
 
+  task automatic write_at_release(logic [15:0] addr, logic [31:0] data, string label);
+    int guard;
+    // Presented in the first clk_cfg cycle after the release, with both channels at once.
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    guard = 0;
+    while (s_axi_awvalid) begin
+      cfg_step();
+      if (s_axi_awready !== s_axi_wready) fail({label, ": AWREADY and WREADY differ"});
+      if (s_axi_awready) begin
+        cfg_step();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      guard++;
+      if (guard > 500) begin
+        fail({label, ": write after release not accepted"});
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    while (!s_axi_bvalid && guard < 1000) begin
+      cfg_step();
+      guard++;
+    end
+    if (!s_axi_bvalid || s_axi_bresp !== RESP_OKAY) fail($sformatf("%s: write after release resp %b valid %b", label, s_axi_bresp, s_axi_bvalid));
+  endtask
+
+  // A write and a read of the same register presented together in the first cycle after a
+  // release: the write goes first, so the read returns the new value.
+  task automatic access_at_release(logic [15:0] addr, logic [31:0] data, string label);
+    fork
+      write_at_release(addr, data, label);
+      read_at_release(addr, data, label);
+    join
+  endtask
+
   task automatic lane_reset_phase(int lane);
     real assert_time;
     real release_time;
@@ -1780,6 +1821,7 @@ module cotopaxi_jm_tb;
     #(11.3);
     rst_lane_n[lane] = 1'b1;
     release_time = $realtime;
+    access_at_release(ADDR_CM_THRESH, 32'hFFF0 | lane, $sformatf("lane %0d reset", lane));
     wait_words(100);
     check_fault(32'h8 << (4 * lane), 32'h8888, $sformatf("lane %0d reset", lane));
     check_lane_status((16'h1111 & ~(16'h1 << (4 * lane))) | (16'h8 << (4 * lane)), 16'hDDDD, $sformatf("lane %0d reset, no new tag", lane));
@@ -1827,7 +1869,12 @@ module cotopaxi_jm_tb;
     rst_cfg_n = 1'b0;
     #(9.1);
     rst_cfg_n = 1'b1;
-    read_at_release(ADDR_TIE_CFG, 32'h88, "clk_cfg reset");
+    fork
+      read_at_release(ADDR_TIE_CFG, 32'h88, "clk_cfg reset");
+      write_at_release(ADDR_CM_THRESH, 32'h1234, "clk_cfg reset");
+    join
+    check_reg(ADDR_CM_THRESH, 32'h1234);
+    write_reg(ADDR_CM_THRESH, 32'hFFFF);
     read_reg(ADDR_HIST_EN, data);
     if (data !== 32'h1F) fail($sformatf("clk_cfg reset: HIST_EN = 0x%08h", data));
     wait_words(60);
@@ -1950,11 +1997,11 @@ module cotopaxi_jm_tb;
       #(14.2);
       rst_core_n = 1'b1;
       core_release = $realtime;
-      read_at_release(ADDR_ID, ID_VALUE, "lane 1 then core release");
+      access_at_release(ADDR_TIE_CFG, 32'h88, "lane 1 then core release");
     end else begin
       rst_core_n = 1'b1;
       core_release = $realtime;
-      read_at_release(ADDR_ID, ID_VALUE, "core then lane 1 release");
+      access_at_release(ADDR_TIE_CFG, 32'h88, "core then lane 1 release");
       #(25.3);
       rst_lane_n[1] = 1'b1;
       lane_release = $realtime;
@@ -2014,6 +2061,24 @@ module cotopaxi_jm_tb;
     check_labels(3, "rclk3 stopped");
   endtask
 
+  // Each lane gets a reset pulse of 0.3 ns between two rising edges of its rclk. The
+  // synchronizer's first two flops clear asynchronously, so the pulse must still reset the
+  // lane and run the buffer handshake.
+  task automatic short_lane_reset_phase();
+    reset_phase_start();
+    wait_words(20);
+    for (int n = 0; n < 4; n++) begin
+      @(posedge rclk[n]);
+      #(0.2);
+      rst_lane_n[n] = 1'b0;
+      #(0.3);
+      rst_lane_n[n] = 1'b1;
+    end
+    wait_words(60);
+    check_fault(32'h8888, 32'h8888, "short lane reset pulses");
+    check_lane_status(16'h8888, 16'hDDDD, "short lane reset pulses");
+  endtask
+
   task automatic test_resets();
     lanes_plain(2 * 256);
     for (int n = 0; n < 4; n++) lane_vote_mode[n] = 1;
@@ -2022,6 +2087,7 @@ module cotopaxi_jm_tb;
     write_reg(ADDR_HIST_EN, 32'h1F);
     write_reg(ADDR_LANE_EN, 32'hF);
     for (int lane = 0; lane < 4; lane++) lane_reset_phase(lane);
+    short_lane_reset_phase();
     cfg_reset_phase();
     core_reset_phase();
     overlap_phase(1);
@@ -2035,6 +2101,203 @@ module cotopaxi_jm_tb;
     for (int i = 0; i < 256; i++) write_reg(ADDR_TWIDDLE + 16'(4 * i), twiddle_word[i]);
     fft_vector_case("fullscale_alt", 0);
     fft_vector_case("fullscale_tone", 3);
+    tie_limit_phase(0);
+    tie_limit_phase(1);
+    check_reg(ADDR_SNAP_COUNT, 2);
+    fft_abort_phase();
+  endtask
+
+  // TIE AT FULL SCALE
+  // Reads the bins the reference fills, bins 0 and 511 and the under and over counts.
+  task automatic check_hist_sparse(int engine, string label);
+    logic [31:0] data;
+    int shown;
+    shown = 0;
+    for (int b = 0; b < 512; b++) begin
+      if (ref_hist[engine][b] == 0 && b != 0 && b != 511) continue;
+      read_reg(hist_addr(engine, b, 0), data);
+      checks++;
+      if (data != ref_hist[engine][b]) begin
+        if (shown < 4) fail($sformatf("%s: engine %0d bin %0d = %0d, expected %0d", label, engine, b, data, ref_hist[engine][b]));
+        shown++;
+      end
+    end
+    read_reg(ADDR_HIST_UNDER + 16'(8 * engine), data);
+    if (data != ref_under[engine]) fail($sformatf("%s: engine %0d under = %0d, expected %0d", label, engine, data, ref_under[engine]));
+    read_reg(ADDR_HIST_UNDER + 16'(8 * engine + 4), data);
+    if (data != ref_over[engine]) fail($sformatf("%s: engine %0d over = %0d, expected %0d", label, engine, data, ref_over[engine]));
+    checks += 2;
+  endtask
+
+  // Common-mode samples taken while every member sits at the limit all fall in one bin.
+  // The bin is read with read-and-clear and must then read 0.
+  task automatic check_cm_limit(int limit, int bin, string label);
+    logic [31:0] data;
+    real first_saturated;
+    real all_saturated;
+    real t;
+    int required;
+    int possible;
+    first_saturated = 1.0e9;
+    all_saturated = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      t = -1.0;
+      for (int k = phase_first[n]; k < word_count[n]; k++) begin
+        if (sample_valid[n][k] && sample_tie[n][k] == limit) begin
+          t = word_time[n][k];
+          break;
+        end
+      end
+      if (t < 0.0) fail($sformatf("bench: %s: lane %0d never reaches %0d", label, n, limit));
+      if (t < first_saturated) first_saturated = t;
+      if (t > all_saturated) all_saturated = t;
+    end
+    required = 0;
+    possible = 0;
+    for (int k = phase_first[0]; k < word_count[0]; k++) begin
+      if (!sample_valid[0][k] || !sample_member[0][k]) continue;
+      t = word_time[0][k];
+      if (t > all_saturated + CM_WINDOW && k < word_count[0] - 4) required++;
+      if (t >= first_saturated - CM_WINDOW) possible++;
+    end
+    read_reg(hist_addr(4, bin, 1), data);
+    checks++;
+    if (required < 100 || data < required || data > possible) begin
+      fail($sformatf("%s: common-mode bin %0d = %0d, expected %0d..%0d", label, bin, data, required, possible));
+    end
+    check_reg(hist_addr(4, bin, 0), 0);
+    $display("%s: %0d common-mode samples at %0d, %0d..%0d expected", label, data, limit, required, possible);
+  endtask
+
+  // Every lane moves its code 60 steps per word ahead of its frequency word, so the
+  // accumulator saturates after about 546 words, and a vote sum of 5 then carries the TIE
+  // sum past the limit on every word. HIST_OFFSET puts the 512 codes nearest the limit into
+  // bins 0 to 511, so the limit lands in bin 511 or bin 0. In the negative phase lane 3
+  // leaves the member set through a gap, and the mean of three members at -32768,
+  // (-98304 x 10923) >>> 15 = -32769, must saturate as well.
+  task automatic tie_limit_phase(bit negative);
+    string label;
+    int sign;
+    label = negative ? "TIE at -32768" : "TIE at +32767";
+    sign = negative ? -1 : 1;
+    lanes_plain(2 * 256);
+    for (int n = 0; n < 4; n++) lane_vote_a[n] = 5 * sign;
+    program_tie(8, 8);
+    program_hist(32512 * sign, 0);
+    clear_all_hist();
+    write_reg(ADDR_HIST_EN, 32'h1F);
+    write_reg(ADDR_LANE_EN, 32'hF);
+    mark_first();
+    traffic(1);
+    wait_words(20);
+    strobe_all();
+    wait_words(20);
+    for (int n = 0; n < 4; n++) lane_offset_target[n] = 40000 * sign;
+    wait_words(600);
+    if (negative) begin
+      lane_quiet[3] = 16;
+      wait (lane_quiet[3] == 0);
+    end
+    wait_words(150);
+    drain();
+    reference_lanes(phase_first);
+    for (int n = 0; n < 4; n++) check_hist_sparse(n, label);
+    check_cm_limit(negative ? -32768 : 32767, negative ? 0 : 511, label);
+  endtask
+
+  // CORE RESET DURING A TRANSFORM
+  // The full-scale tone is transformed again and a core reset of one clock cycle hits
+  // stage 0, where every butterfly output exceeds 8192. Nothing of the stopped transform
+  // may reach the next one, of a small lane-0 frame whose stage 0 needs no shift. The
+  // START of that transform is the engine's first access after the reset, because any
+  // table or spectrum access would clock the engine earlier.
+  // A DECIM 3 capture on lane 1 runs until the reset stops it, and the words it wrote stay.
+  // Lane 1 sends labelled words (TIE = vote sum), so every 16th label must appear.
+  // A strobe accepted just before the reset does not hold off the first one after it.
+  task automatic fft_abort_phase();
+    logic [31:0] data;
+    real arm_start;
+    real arm_end;
+    int start_word;
+    int cycles;
+    longint largest;
+    longint windowed;
+    lanes_plain(2 * 256);
+    lane_vote_mode[1] = 1;
+    lane_label[1] = 0;
+    lane_sine_amp[0] = 400.0;
+    lane_sine_period[0] = 1024.0 * (1.0 / 0.875) / 37.0;
+    lane_vote_mode[0] = 2;
+    lane_vote_a[0] = 6;
+    program_tie(8, 8);
+    write_reg(ADDR_LANE_EN, 32'hF);
+    mark_first();
+    traffic(1);
+    wait_words(20);
+    arm_start = $realtime;
+    write_reg(ADDR_CAP_CTRL, 32'h32);
+    arm_end = $realtime;
+    wait_words(600);
+    check_reg(ADDR_CAP_STATUS, 32'h02, 32'hFF);
+    check_reg(ADDR_CAP_CTRL, 32'h30);
+    write_reg(ADDR_FFT_CTRL, 32'h103);
+    // The load takes 265 cycles, so this is the middle of stage 0.
+    wait_core(360);
+    pulse_strobe();
+    wait_core(6);
+    #(0.1);
+    rst_core_n = 1'b0;
+    #(period_ns);
+    rst_core_n = 1'b1;
+    wait_core(12);
+    pulse_strobe();
+    last_strobe_time = $realtime;
+    check_reg(ADDR_SNAP_COUNT, 1);
+    check_reg(ADDR_FFT_STATUS, 0, 32'h3);
+    check_reg(ADDR_CAP_STATUS, 0, 32'hFF);
+    program_tie(8, 8);
+    write_reg(ADDR_LANE_EN, 32'hF);
+
+    // Lane 1: the capture started at the first sample after the ARM
+    read_reg(ADDR_CAPTURE + 16'h1000, data);
+    start_word = -1;
+    for (int k = phase_first[1]; k < word_count[1]; k++) begin
+      if (word_time[1][k] > arm_start - 40.0 && word_time[1][k] < arm_end + 5.0 && 32'(word_vote[1][k]) == data) start_word = k;
+    end
+    if (start_word < 0) begin
+      fail($sformatf("DECIM 3 capture: sample 0 = 0x%08h matches no word sent around the ARM", data));
+    end else begin
+      for (int s = 1; s < 32; s++) begin
+        read_reg(ADDR_CAPTURE + 16'h1000 + 16'(4 * s), data);
+        checks++;
+        if (data !== 32'(word_vote[1][start_word + 16 * s])) begin
+          fail($sformatf("DECIM 3 capture: sample %0d = 0x%08h, expected 0x%08h", s, data, 32'(word_vote[1][start_word + 16 * s])));
+        end
+      end
+    end
+
+    // Lane 0: a tagged capture of the small sine, then its transform
+    mark_first();
+    write_reg(ADDR_CAP_CTRL, 32'h41);
+    strobe_all();
+    wait_words(1030);
+    wait_capture_done(4'h1);
+    check_reg(ADDR_SNAP_COUNT, 2);
+    drain();
+    reference_lanes(phase_first);
+    capture_reference(0, phase_first[0], 1);
+    check_capture(0, 61, "capture after the core reset");
+    fft_reference();
+    largest = 0;
+    for (int n = 0; n < 1024; n++) begin
+      windowed = (longint'(frame[n]) * longint'(window_at(n)) + 32768) >>> 16;
+      if (windowed > largest) largest = windowed;
+      if (-windowed > largest) largest = -windowed;
+    end
+    if (largest > 8192) fail($sformatf("bench: the small frame reaches %0d, so stage 0 shifts", largest));
+    run_fft(0, cycles);
+    $display("FFT lane 0 after a core reset in stage 0: %0d cycles, exponent %0d", cycles, ref_exponent);
+    check_spectrum("transform after a core reset", 16);
   endtask
 
   // TEST: TONES
@@ -2522,12 +2785,70 @@ module cotopaxi_jm_tb;
     // Back-to-back writes without a gap on the bus
     for (int i = 0; i < 6; i++) write_reg(ADDR_CM_THRESH, 32'(i * 4097));
     check_reg(ADDR_CM_THRESH, 32'(5 * 4097));
+    late_response_check();
+  endtask
+
+  // A clk_cfg reset while a histogram read waits in csr_block. Lane 2 runs at the core
+  // clock rate, above its rated frequency, so it pops in every core cycle and the engine-2
+  // read waits until its traffic stops. That response then arrives after the reset and
+  // after the next read was issued, and the sequence bit must keep it from answering the
+  // read of ID.
+  task automatic late_response_check();
+    logic [31:0] data;
+    real stop_time;
+    real answer_time;
+    int guard;
+    lane_period[2] = period_ns;
+    lane_traffic[2] = 1'b1;
+    write_reg(ADDR_HIST_CFG, 0);
+    write_reg(ADDR_LANE_EN, 32'h4);
+    write_reg(ADDR_HIST_EN, 32'h4);
+    #(40.0);
+    cfg_step();
+    s_axi_araddr = hist_addr(2, 256, 0);
+    s_axi_arvalid = 1'b1;
+    guard = 0;
+    while (!s_axi_arready && guard < 200) begin
+      cfg_step();
+      guard++;
+    end
+    if (!s_axi_arready) begin
+      fail("engine 2 read not accepted");
+      s_axi_arvalid = 1'b0;
+      lane_traffic[2] = 1'b0;
+      return;
+    end
+    cfg_step();
+    s_axi_arvalid = 1'b0;
+    #(0.3);
+    rst_cfg_n = 1'b0;
+    #(2.0);
+    rst_cfg_n = 1'b1;
+    fork
+      begin
+        read_at_release(ADDR_ID, ID_VALUE, "read after a cancelled histogram read");
+        answer_time = $realtime;
+      end
+      begin
+        #(60.0);
+        lane_traffic[2] = 1'b0;
+        stop_time = $realtime;
+      end
+    join
+    // The read of ID can only be taken once the held-off read has been answered.
+    if (answer_time < stop_time) fail("bench: the histogram read was not held off by the lane 2 traffic");
+    lane_period[2] = 1.0 / 0.875;
+    #(40.0);
+    read_reg(hist_addr(2, 256, 0), data);
+    if (data < 60) fail($sformatf("engine 2 bin 256 = %0d after the traffic at the core rate", data));
+    write_reg(ADDR_LANE_EN, 0);
+    write_reg(ADDR_HIST_EN, 0);
   endtask
 
   // WATCHDOG
   initial begin
-    #(200000.0);
-    fail("watchdog: run did not finish in 200 us");
+    #(150000.0);
+    fail("watchdog: run did not finish in 150 us");
     finish_run();
   end
 
