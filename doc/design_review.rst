@@ -6,7 +6,8 @@ The plan was reviewed before design work against the requirements alone, by work
 concrete cases through it. Each row is a fault shown by a
 failing case, and the plan was changed as stated. DR-13 to DR-18 came from a second
 review of the changed plan. The status column gives the state of the covering test or
-run, and none has been run yet.
+run. Bench results are from the sign-off bench on the RTL of the commit that last
+changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ run, and none has been run yet.
        row has one column of about 56 um per lane, and the upper row, flush north,
        holds the store, the tables and the common-mode pair (100 um of macros).
      - floorplan run, floorplan check script
-     - planned
+     - floorplan check passes on the placed database (runs/placement.rst)
    * - DR-2
      - high
      - The two sides of an elastic buffer left reset in no fixed order, so one side
@@ -38,7 +39,7 @@ run, and none has been run yet.
        equal in either release order. A lane with a stopped rclk stays stalled and
        reports fault RESET until the clock returns.
      - test=resets
-     - planned
+     - test=resets passes on the RTL
    * - DR-3
      - high
      - Common mode built from lockstep pops fails for lanes inside the specification.
@@ -48,7 +49,7 @@ run, and none has been run yet.
      - Every lane pops freely. A common-mode sample is the mean of the members' latest
        TIE samples, taken when the reference lane produces a sample.
      - test=ppm
-     - planned
+     - test=ppm passes on the RTL
    * - DR-4
      - high
      - A valid gap of 3 words at 0.5 % frequency offset moves the code by 164 steps,
@@ -58,7 +59,7 @@ run, and none has been run yet.
        for gap plus one words and the code is unwrapped around the predicted motion. A
        saturated gap restarts the origin and sets fault DISC.
      - test=gaps
-     - planned
+     - test=gaps passes on the RTL
    * - DR-5
      - high
      - With rst_core_n low the AXI slave still accepted transfers and a pending read
@@ -68,7 +69,7 @@ run, and none has been run yet.
        cancellation of the pending request on a clk_cfg reset and a sequence bit that
        discards late responses.
      - test=axi, test=resets
-     - planned
+     - test=resets and test=axi pass on the RTL
    * - DR-6
      - medium
      - Synchronous resets taken straight from an asynchronously asserted synchronizer
@@ -77,7 +78,7 @@ run, and none has been run yet.
      - A clocked stage after each reset synchronizer drives the domain's synchronous
        resets, and the reset tree is timed.
      - timing after the clock tree
-     - planned
+     - reset tree timed at placement (runs/placement.rst); crossings check not run
    * - DR-7
      - medium
      - With a one-bit block-floating-point shift, x = 16,000(1-j) and y = -x with the
@@ -86,7 +87,7 @@ run, and none has been run yet.
      - Two guard bits and a stage shift of 0, 1 or 2 from the largest value read, with
        the same rule at the load.
      - test=fullscale
-     - planned
+     - test=fullscale passes on the RTL; model proof passes
    * - DR-8
      - medium
      - Lane budgets count from the rclk pin, so the clock insertion works against
@@ -95,7 +96,7 @@ run, and none has been run yet.
      - rclk insertion to the lane input flops of 250 ps or less at SS, and lane hold
        timed at SS and FF.
      - timing after the clock tree, insertion report
-     - planned
+     - open: needs the clock tree
    * - DR-9
      - high
      - The load read capture words j and 255-j, whose samples do not pair as the first
@@ -105,14 +106,14 @@ run, and none has been run yet.
        per group, and a 16-sample staging register that writes two whole words per
        cycle.
      - model access-map check, test=tones
-     - planned
+     - test=tones passes on the RTL; model proof passes
    * - DR-10
      - medium
      - A clear took 128 cycles with acquisition stopped, so about 125 words per lane
        went unbinned on every read-and-clear.
      - A cleared flag per macro word, a one-cycle clear and an atomic read-and-clear.
      - test=rdclr
-     - planned
+     - test=rdclr passes on the RTL
    * - DR-11
      - high
      - The instance ledger left out most hold buffers (2,116 macro inputs at about
@@ -123,7 +124,7 @@ run, and none has been run yet.
        a wrong estimate corrected in the specification rather than traded against
        throughput.
      - instance counts after synthesis, placement and hold repair
-     - planned
+     - ledger corrected from measured counts (runs/placement.rst)
    * - DR-12
      - medium
      - The plan assumed that buffer read data settle two rclk cycles before a word is
@@ -132,7 +133,7 @@ run, and none has been run yet.
      - The read data are bound at 500 ps like the Gray pointers, and the specification
        states the remaining margin.
      - Gray-bus report
-     - planned
+     - open: needs extracted parasitics
    * - DR-13
      - high
      - After a clear, every update writes the whole word. With forwarding matched by
@@ -140,7 +141,7 @@ run, and none has been run yet.
        before the first write and wrote back its old half, losing the first count.
      - Forwarding by word address with both halves carried.
      - test=rdclr, RTL assertions
-     - planned
+     - test=rdclr passes on the RTL; model test passes
    * - DR-14
      - high
      - A clear during back-to-back samples to one bin let the next sample forward the
@@ -149,7 +150,7 @@ run, and none has been run yet.
      - At a clear the count and write registers are marked stale. Stale sources are
        not forwarded and a stale write keeps the flag.
      - test=rdclr
-     - planned
+     - test=rdclr passes on the RTL; model test passes
    * - DR-15
      - medium
      - When lock and valid fall together, no word with lock = 0 is ever popped, so the
@@ -158,7 +159,7 @@ run, and none has been run yet.
      - A pop timeout of 32 core cycles sets fault TIMEOUT, removes the lane from the
        member set and makes its next locked word restart the origin.
      - test=lockloss
-     - planned
+     - test=lockloss passes on the RTL
    * - DR-16
      - medium
      - A lane reset cleared the tag edge detector while the synchronized toggle stayed
@@ -168,7 +169,7 @@ run, and none has been run yet.
      - During a lane reset and any reset handshake the detector's previous value
        follows the synchronized toggle and a pending tag is discarded.
      - test=resets, test=strobe
-     - planned
+     - test=resets passes on the RTL
    * - DR-17
      - high
      - A lane reset cleared the write pointer while the core side still held its read
@@ -176,7 +177,7 @@ run, and none has been run yet.
      - Both pointers freeze, each side clears only its own pointer once the partner has
        stopped, and neither moves until both restart equal.
      - test=resets
-     - planned
+     - test=resets passes on the RTL
    * - DR-18
      - medium
      - Lanes pop their tagged words a word or more apart after a strobe. A common-mode
@@ -186,4 +187,4 @@ run, and none has been run yet.
      - A strobe episode suspends common-mode samples until every expected lane has
        popped its tagged word, timed out, been disabled or stalled.
      - test=strobe
-     - planned
+     - test=strobe passes on the RTL; model test passes

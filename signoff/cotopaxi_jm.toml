@@ -2,9 +2,12 @@ include = "signoff/cotopaxi_jm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
