@@ -1,6 +1,8 @@
 include = "signoff/cotopaxi_jm.limits.toml"
 design = "design.json"
 patience = 4
+# clk_cfg is clk_core divided by two at the chip's PLL, with rising edges aligned.
+related_clocks = [["clk_cfg", "clk_core"]]
 
 [vars]
 stage = "6_final"
@@ -40,3 +42,33 @@ reason = "scan chains are stitched after placement and scan_out is tied low in t
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface ignores address bits 1 and 0"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.snap_toggle", "u_lane*.core_ack", "u_lane*.core_req", "u_lane*.lane_ack", "u_lane*.lane_req", "u_lane*.rd_ptr_gray", "u_lane*.wr_ptr", "u_lane*.wr_ptr_gray"]
+reason = "Gray buffer pointers, the snapshot toggle and the reset request and acknowledge levels, each through a two-flop synchronizer; synthesis merges the Gray pointer's top bit with the binary one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.buffer_word"]
+to = ["u_lane*.pop_word"]
+reason = "buffer words are captured only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_lane*_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously at its own two-flop reset synchronizer"
