@@ -1059,8 +1059,8 @@ Verification plan
 
 The self-checking top-level testbench is written from this document and the interface
 document, independently of the RTL, and checks against the bit-accurate reference model
-in ``model/``. It has these runs, planned at under 40 seconds together. None has been
-run yet.
+in ``model/`` through the FFT vectors that the model writes. Its eleven runs take about
+25 seconds together on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1083,11 +1083,14 @@ run yet.
        neighbouring-bin bursts. Every word is counted once.
    * - test=resets
      - Each reset alone in mid-traffic, both release orders of a buffer's sides, a core
-       reset with one rclk stopped, the first word and an access in the first cycle
-       after each reset, no tag from a reset.
+       reset with one rclk stopped, the first word and an access (a write and a read
+       together) in the first cycle after each reset, lane reset pulses shorter than an
+       rclk cycle, no tag from a reset.
    * - test=fullscale
      - Full-scale block-floating-point frames, alternating samples and a tone that
-       peaks in stages 1 to 7.
+       peaks in stages 1 to 7. TIE driven into saturation at both limits on every lane,
+       and the common mode of three members at full negative scale. A core reset in
+       the middle of a transform, DECIM 3 and SNAP_COUNT across that reset.
    * - test=tones
      - Transforms of known tones against the model, spectrum and peak list.
    * - test=lockloss
@@ -1095,7 +1098,9 @@ run yet.
    * - test=strobe
      - Strobe spacing, tags on every lane, strobe episodes and START_ON_TAG.
    * - test=axi
-     - Every register and window, SLVERR cases, WSTRB, simultaneous read and write.
+     - Every register and window, SLVERR cases, WSTRB, simultaneous read and write, and a
+       clk_cfg reset while a histogram read is held off, followed by a read that must
+       get its own answer.
 
 The reference model also checks that the load and every FFT stage touch each macro at
 most once per cycle, and runs worst-case block-floating-point frames. The RTL
