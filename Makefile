@@ -46,9 +46,9 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants, the reference model, the flow through placement, the early
+# The bench with mutants and coverage, the reference model, the flow through placement, the early
 # sign-off on the placed database and the floorplan and scan check.
 ci: model fourstate
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) report-place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
