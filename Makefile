@@ -41,6 +41,8 @@ fourstate:
 	tests/fourstate/run.sh --out $(BUILD)/fourstate
 
 -include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,171 @@
+set bit_limit 600.0
+set spread_limit 250.0
+set failures {}
+proc fail {message} { lappend ::failures $message }
+proc stop {message} {
+  puts "FAIL: $message"
+  puts "gray_bus: FAIL"
+  exit 1
+}
+
+# DATABASE AND PARASITICS
+if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+  stop "no database: set CHECK_ODB to an existing .odb"
+}
+source flow/common.tcl
+load_stage $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced} {
+  stop "$unplaced instances are not placed"
+}
+
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    stop "SPEF $::env(CHECK_SPEF) does not exist"
+  }
+  read_spef -corner slow $::env(CHECK_SPEF)
+  set parasitics "extracted ($::env(CHECK_SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates (no SPEF given)"
+}
+
+# Flops of one clock among the timing startpoints behind a capture pin.
+proc launch_pins {capture clock} {
+  set launches {}
+  foreach start [get_fanin -to $capture -startpoints_only -flat] {
+    if {$clock in [lmap c [get_property $start clocks] {get_name $c}]} {
+      lappend launches $start
+    }
+  }
+  return $launches
+}
+
+proc capture_clocks {capture} {
+  set clocks {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $capture]] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Worst path from the launch clock pins to the capture pin at the slow corner, read from the
+# expanded report as the data arrival less the clock arrival at the launch pin, so the clock
+# trees take no part whether or not the constraint ignores their latency.
+proc data_delay {launches capture} {
+  utl::redirectStringBegin
+  report_checks -from $launches -to $capture -path_delay max -corner slow -format full_clock_expanded -digits 3
+  set text [utl::redirectStringEnd]
+  set names [lmap pin $launches {get_full_name $pin}]
+  set launch ""
+  set clock_arrival ""
+  set arrival ""
+  foreach line [split $text "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] >= 4 && [lindex $words 3] in $names && $clock_arrival eq ""} {
+      set launch [lindex $words 3]
+      set clock_arrival [lindex $words 1]
+    }
+    if {[lrange $words 1 end] eq {data arrival time} && $arrival eq ""} {
+      set arrival [lindex $words 0]
+    }
+  }
+  if {![string is double -strict $clock_arrival] || ![string is double -strict $arrival]} {
+    return {}
+  }
+  return [list [expr {$arrival - $clock_arrival}] [file dirname $launch]]
+}
+
+# BUSES
+# Each bus is found from its capture flops, and each capture flop's launch flops are the
+# startpoints behind its D pin that are clocked by the other side.
+set buses {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend buses $lane write u_lane$lane/u_sync_wr_ptr.sync_meta*/D rclk$lane clk_core u_lane$lane/wr_ptr* 5 1
+  lappend buses $lane read u_lane$lane/u_sync_rd_ptr.sync_meta*/D clk_core rclk$lane u_lane$lane/rd_ptr* 5 1
+  lappend buses $lane data u_lane$lane/pop_word*/D rclk$lane clk_core u_lane$lane/buffer_word* 38 16
+}
+
+puts "Gray pointer and buffer read data crossings"
+puts "database: $::env(CHECK_ODB)"
+puts "parasitics: $parasitics"
+puts "corner: slow (SS); delay from the launch flop's clock pin to the capture flop's D pin"
+puts ""
+puts [format "%-4s %-6s %-4s %-44s %-44s %8s" lane bus bit launch capture "ps"]
+set summary {}
+foreach {lane bus pattern from_clock to_clock launch_pattern bits launches_per_bit} $buses {
+  set captures [get_pins -quiet $pattern]
+  if {[llength $captures] != $bits} {
+    fail "lane $lane $bus bus: found [llength $captures] capture flops ($pattern), expected $bits"
+  }
+  set indexed {}
+  foreach capture $captures {
+    set capture_name [get_full_name $capture]
+    if {![regexp {\[(\d+)\]} [file tail [file dirname $capture_name]] -> bit]} {
+      fail "lane $lane $bus bus: no bit index in $capture_name"
+      continue
+    }
+    lappend indexed [list $bit $capture]
+  }
+  set delays {}
+  foreach item [lsort -integer -index 0 $indexed] {
+    lassign $item bit capture
+    set capture_name [get_full_name $capture]
+    if {[capture_clocks $capture] ne $to_clock} {
+      fail "lane $lane $bus bit $bit: capture flop is clocked by [capture_clocks $capture], not $to_clock"
+    }
+    set launches [launch_pins $capture $from_clock]
+    if {[llength $launches] != $launches_per_bit} {
+      fail "lane $lane $bus bit $bit: [llength $launches] launch flops in $from_clock, expected $launches_per_bit"
+      continue
+    }
+    foreach launch $launches {
+      if {![string match $launch_pattern [get_full_name $launch]]} {
+        fail "lane $lane $bus bit $bit: launch flop [get_full_name $launch] is not $launch_pattern"
+      }
+    }
+    set measured [data_delay $launches $capture]
+    if {![llength $measured]} {
+      fail "lane $lane $bus bit $bit: no timed path to $capture_name"
+      continue
+    }
+    lassign $measured delay launch_name
+    lappend delays $delay
+    puts [format "%-4d %-6s %-4d %-44s %-44s %8.1f" $lane $bus $bit $launch_name [file dirname $capture_name] $delay]
+    if {$delay >= $bit_limit} {
+      fail [format "lane %d %s bit %d: %.1f ps is not under %.0f ps" $lane $bus $bit $delay $bit_limit]
+    }
+  }
+  if {[llength $delays]} {
+    set low [tcl::mathfunc::min {*}$delays]
+    set high [tcl::mathfunc::max {*}$delays]
+    lappend summary [list $lane $bus [llength $delays] $low $high [expr {$high - $low}]]
+    if {$high - $low >= $spread_limit} {
+      fail [format "lane %d %s bus: spread %.1f ps is not under %.0f ps" $lane $bus [expr {$high - $low}] $spread_limit]
+    }
+  }
+}
+
+# SUMMARY
+puts ""
+puts [format "%-4s %-6s %5s %9s %9s %10s" lane bus bits "min ps" "max ps" "spread ps"]
+foreach row $summary {
+  lassign $row lane bus count low high spread
+  puts [format "%-4d %-6s %5d %9.1f %9.1f %10.1f" $lane $bus $count $low $high $spread]
+}
+puts [format "limits: every bit under %.0f ps, spread under %.0f ps per bus" $bit_limit $spread_limit]
+
+# VERDICT
+puts ""
+foreach message $failures { puts "FAIL: $message" }
+if {[llength $failures]} {
+  puts "gray_bus: FAIL ([llength $failures] failures, parasitics: $parasitics)"
+  exit 1
+}
+puts "gray_bus: PASS (parasitics: $parasitics)"
