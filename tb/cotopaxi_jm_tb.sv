@@ -504,8 +504,9 @@ module cotopaxi_jm_tb;
   // ALARM WATCH
   bit alarm_watch = 0;
   logic [4:0] alarm_expected = '0;
+  // scan_out is tied low in the RTL but carries the stitched chains in the layout's netlist,
+  // so its value is not judged.
   always @(negedge clk_core) begin
-    if (reset_watch && scan_out !== 18'd0) fail("scan_out is not tied low");
     if (alarm_watch && alarm !== alarm_expected) begin
       fail($sformatf("alarm = %b, expected %b", alarm, alarm_expected));
       alarm_watch <= 0;
