@@ -46,3 +46,12 @@ parasitics with ideal clocks.
      - not routed
      - not routed
      - 8,909 um2 cells, 9,129 um2 macros
+   * - `cts <cts.rst>`_
+     - d5d7ea0
+     - clock tree, repaired
+     - +6.2 (clk_core)
+     - 0
+     - +0.8 (FF)
+     - not routed
+     - not routed
+     - 19,936 um2 with macros

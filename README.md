@@ -16,8 +16,8 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 
 The sign-off command is `signoff` (installed on the build machine); only its
 `SIGNOFF PASS` counts as signed off. The design is **not signed off**: the layout has been
-taken through placement, and routing, the full sign-off run and the hand-off views are
-open. Each figure names the run that made it (see runs/runs.rst).
+taken through scan stitching and the clock trees, and routing, the full sign-off run and
+the hand-off views are open. Each figure names the run that made it (see runs/runs.rst).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -29,10 +29,11 @@ open. Each figure names the run that made it (see runs/runs.rst).
 | Placed clk_core WNS at SS within 5% of the period (-44 ps) | -20.1 ps, ideal clocks | runs/placement.rst |
 | Starting utilization 53% in a 2:1 rectangle | 52.8%, core 261.36 x 130.68 um | runs/placement.rst |
 | About 50,000 placed instances (an estimate) | 76,572 placed (6,117 taps, 20 macros) | runs/placement.rst |
-| Setup and hold, every mode, SS and FF, extracted | not yet run | |
-| Skew 80 ps, insertion 350 ps (250 ps to the lane input flops) | not yet run | |
-| Gray buses under 600 ps, spread under 250 ps | not yet run | |
-| SLVT share at most 25% | not yet run | |
+| Setup and hold, every mode, SS and FF, extracted | after the clock tree, placement parasitics: no failing endpoint (clk_core setup +6.2 ps at SS, hold +0.8 ps at FF); not yet extracted | runs/cts.rst |
+| Skew 80 ps, insertion 350 ps (250 ps to the lane input flops) | registers: clk_core skew 61.5 ps, insertion up to 262 ps; lane input flops 112 ps (placement estimates); clk_core reaches 450 ps at an SRAM clock pin | runs/cts.rst |
+| Gray buses under 600 ps, spread under 250 ps | 105 ps pointer bits, 302 ps read data, 82.9 ps spread on placement estimates; not yet extracted | runs/cts.rst |
+| SLVT share at most 25% | 23.05% | runs/cts.rst |
+| Scan chains of at most 640 flops, shifted in simulation | 18 chains shift; clk_core chains hold 802 flops | runs/cts.rst |
 | Static IR drop 3% per rail | not yet run | |
 
 ## Layout of the repository
