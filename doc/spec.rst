@@ -1053,6 +1053,11 @@ A chain does not mix clocks, so no lockup latches are needed, and no chain ends 
 synchronizer's first stage. ``scan_in`` and ``scan_out`` are 18 bits. The RTL leaves
 ``scan_in`` unread and ties ``scan_out`` low, and the chains are stitched in the layout.
 
+The stitched design has 10,689 scan flops: 7,211 in clk_core, 847 in each rclk domain and
+89 in clk_cfg (runs/cts.rst). With 18 port pairs the nine clk_core chains hold 801 or 802
+flops, over the 640 above. Chains of 640 without mixing clocks need 21 port pairs (twelve
+chains in clk_core), which is an RTL port change still to be made.
+
 
 Verification plan
 =================
