@@ -418,7 +418,7 @@ Load
 ----
 
 The load takes 256 cycles. Capture words are read in groups j = 0 to 63 of four words,
-j, j+128, 127-j and 255-j, with window words 2j, 2j+1, 254-2j and 255-2j. The group
+in the order j, 255-j, j+128 and 127-j, with window words 2j, 2j+1, 254-2j and 255-2j. The group
 holds samples 4j to 4j+3, their partners 512 apart and the mirror images of both, and
 mirror samples share a window coefficient. The windowed sample is
 
@@ -477,8 +477,12 @@ component can grow by 2 sqrt(2) over its inputs, so one bit of shift is not enou
 the largest ``|component|`` over all samples a stage reads, taken from the load's
 windowed samples for stage 0 and from stage s-1's outputs for stage s. sh is 0 if
 m <= 8192, 1 if m <= 16384, and 2 otherwise. EXPONENT is the sum of the ten shifts
-(0 to 20). The complex multiply is 16 x 16 bits over two pipeline stages, and the final
-add and rounding shift take a third.
+(0 to 20). The butterfly pipeline has five stages: read register, operands, a 17 x 17
+Booth multiply in carry-save form (three multipliers per butterfly, the rounding constant
+entering through one of them), and the final add split at bit 16 over two stages. The
+-j rotation of the second butterfly is applied to D. Stage 9 uses W = 1 exactly (Y = D)
+and reads no twiddle, which leaves its multipliers free for the magnitudes, and the load
+uses the same multipliers for the window.
 
 Spectrum and peaks
 ------------------
@@ -500,14 +504,14 @@ Cycle budget
 
    * - Step
      - Core cycles
-   * - Load
-     - 256
-   * - Ten stages, 256 cycles plus about 8 cycles of pipeline drain each
-     - 2,640
-   * - Start, peak sort and done
-     - about 20
-   * - Total
-     - about 2,916
+   * - Load, with its pipeline drain
+     - 265
+   * - Ten stages, 256 cycles plus 6 cycles of pipeline drain each
+     - 2,620
+   * - Start and done
+     - 3
+   * - Total (measured by the bench as FFT_CYCLES)
+     - 2,888
 
 The specification's limit is 2,999 cycles, measured by FFT_CYCLES.
 
@@ -567,10 +571,10 @@ Pipeline depths
      - 4 core cycles
      - E0 to E3, one-cycle same-bin update
    * - Butterfly
-     - 3 core cycles
-     - two multiply stages, add and shift
+     - 5 core cycles
+     - read register, operands, multiply, two add stages
    * - FFT START to done
-     - about 2,916 core cycles
+     - 2,888 core cycles
      - see the cycle budget
    * - Reset synchronizer
      - 3 flops
