@@ -63,6 +63,12 @@ The project's own scripts were run on a copy of ``4_cts.odb``, with placement es
 - The bench passes on the stitched netlist from three random starts and from all ones
   (``signoff --only gatesim``).
 
+The sign-off command's layout-independent checks were run on ``4_cts.odb``
+(``signoff run signoff/cotopaxi_jm.toml -D stage=4_cts --only
+size,structure,crossings,placement,macros,grid,equiv``): all seven pass. The stitched
+netlist is proved equal to the synthesized one (equiv, 78 s), the crossings have the
+structure of their listed schemes, and the scan ports no longer stand unread or constant.
+
 Two things stay open. The clock-tree stage's own report measures insertion with the
 SRAM clock pins and with OCV: clk_core reaches 450 ps at the window table's clock pin,
 over the 350 ps target, and its skew including the macros is 168 ps. And clk_core's nine

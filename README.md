@@ -25,6 +25,7 @@ the hand-off views are open. Each figure names the run that made it (see runs/ru
 | Transform under 3,000 core cycles (bench_fft_cycles <= 2,999) | 2,888 cycles | same |
 | Mutants: 26 of 30 and 14 of 20 caught | 29 of 30, 18 of 20 | `signoff --only mutants` in CI, commit a9d8971 |
 | Bench on the synthesized and the stitched clock-tree netlists, three random starts and all ones | 22 of 22 | `signoff --only gatesim` on `4_cts`, commit b21354c |
+| Equivalence, structure, crossings, macros, grid and placement | all pass on the clock-tree database | runs/cts.rst |
 | Coverage: 90% of lines and branches | 99.3% lines, 98.2% branches | `signoff --only coverage`, commit d5d7ea0 |
 | Placed clk_core WNS at SS within 5% of the period (-44 ps) | -20.1 ps, ideal clocks | runs/placement.rst |
 | Starting utilization 53% in a 2:1 rectangle | 52.8%, core 261.36 x 130.68 um | runs/placement.rst |
