@@ -40,6 +40,10 @@ set_output_delay {*}$tester_edge -min 0 [all_outputs]
 # Each rclk domain meets clk_core only at the lane front end's synchronizers and at its read
 # capture register. Every bit is bounded at 500 ps from launch to capture, whatever the trees'
 # latencies, and none has a hold check, since the receiving side resolves the timing.
+# In this mode all six pins carry scan_clk, so these paths lie inside one clock. They end on
+# D pins of scan flops, and scan_en is held at 1 above, so each of those flops loads its SI
+# pin and the D value is never captured while shifting: removing their hold checks cannot
+# hide a shift failure. The scan shift simulation (make scan-shift) checks every chain.
 
 # Gray write pointer into clk_core, all bits of every lane.
 set_max_delay 500 -ignore_clock_latency -to [get_pins u_lane*/u_sync_wr_ptr.sync_meta*/D]
