@@ -75,9 +75,18 @@ Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `mak
 
 Closed: the specification, interface and review table; the reference model with its
 access-map proof and worst-case block-floating-point frames; the full RTL at full size; the
-testbench, passing on the RTL, with mutants and coverage above their bars; the flow through
-placement at the real clock.
+testbench, passing on the RTL and on the synthesized and stitched netlists, with mutants
+and coverage above their bars; the flow through placement at the real clock, inside the
+5% timing mark; scan stitching and the clock trees with no failing endpoint on placement
+parasitics; global routing without overflow; the project's own checks (four-state reset
+run, floorplan and scan check, Gray buses, skew and insertion, SLVT share, scan shift).
 
-Open: clock trees, routing, GDS and the hand-off views; the full sign-off run in both modes;
-the project's own scripts for the Gray buses, skew and insertion, SLVT share and the scan
-shift simulation; RTL freeze.
+Open, in the order they block sign-off:
+- Detailed routing has not converged yet, so there is no GDS, no full `signoff run`, no
+  hand-off views from routed data and no Gray-bus report on extracted parasitics.
+- clk_core's scan chains hold 802 flops against the specification's 640; 21 scan port
+  pairs are needed and the RTL has 18 (`signoff/pending`). RTL freeze waits for this change.
+- clk_core's insertion reaches 450 ps at the FFT tables' SRAM clock pins (350 ps target),
+  although the registers stay within 262 ps and 61.5 ps of skew.
+- CI takes about 47 minutes (ORFS synthesis 5, placement 25, mutants 6), against an aim
+  of 20.
