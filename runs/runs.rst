@@ -55,3 +55,12 @@ parasitics with ideal clocks.
      - not routed
      - not routed
      - 19,936 um2 with macros
+   * - `route <route.rst>`_
+     - d5d7ea0
+     - global route; detailed route stopped in its second iteration
+     - +0.6 (clk_core, global route)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 20,906 after the first iteration
+     - 58% utilization
