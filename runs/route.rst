@@ -51,7 +51,10 @@ iteration and ended it with 20,906 violations, most on M2: end-of-line keep-out 
 recheck 4,447, shorts 1,339, end-of-line spacing 1,033, and 313 spacing markers on M1.
 The second iteration stood at 15,831 violations halfway through when the run stopped:
 it was started from a working shell that ended, and the router was ended with it, so
-no routed database was written. The run was started again from the global route.
+no routed database was written. A second start from ``4_cts.odb`` was stopped during
+global routing to leave the machine to CI. Detailed routing on the full design needs
+about 30 minutes for its first iteration on 8 threads, so a complete route is planned as a
+run of its own, with more threads.
 
 Nothing after detailed routing has run: fill, the final database, the GDS, extraction,
 the views and the full sign-off.
