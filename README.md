@@ -16,8 +16,8 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 
 The sign-off command is `signoff` (installed on the build machine); only its
 `SIGNOFF PASS` counts as signed off. The design is **not signed off**: the layout has been
-taken through scan stitching and the clock trees, and routing, the full sign-off run and
-the hand-off views are open. Each figure names the run that made it (see runs/runs.rst).
+taken through scan stitching, the clock trees and global routing, and detailed routing,
+the full sign-off run and the hand-off views are open. Each figure names the run that made it (see runs/runs.rst).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -35,6 +35,7 @@ the hand-off views are open. Each figure names the run that made it (see runs/ru
 | Gray buses under 600 ps, spread under 250 ps | 105 ps pointer bits, 302 ps read data, 82.9 ps spread on placement estimates; not yet extracted | runs/cts.rst |
 | SLVT share at most 25% | 23.05% | runs/cts.rst |
 | Scan chains of at most 640 flops, shifted in simulation | 18 chains shift; clk_core chains hold 802 flops | runs/cts.rst |
+| Routing on M1 to M7 with no violation | global route without overflow; detailed route not finished (20,906 violations after its first iteration) | runs/route.rst |
 | Static IR drop 3% per rail | not yet run | |
 
 ## Layout of the repository
