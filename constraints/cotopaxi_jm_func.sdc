@@ -57,6 +57,17 @@ set_input_delay {*}$core_edge -min 0 [get_ports snap_strobe]
 set_output_delay {*}$core_edge -max 400 [get_ports alarm*]
 set_output_delay {*}$core_edge -min 0 [get_ports alarm*]
 
+# SCAN DATA PORTS
+# In this mode scan_en is held at 0, so no flop loads its SI pin and scan_out carries no data
+# that the chip uses. The stitched chains still join these ports to flops of every domain, so
+# each bit keeps a bound, as an asynchronous input or output, instead of a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+# No flop captures scan_in in this mode, so it has no hold requirement.
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+# scan_out is read only by the tester in shift mode, so it has no hold requirement here.
+set_false_path -hold -to [get_ports scan_out*]
+
 # RESETS
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_lane0_n rst_lane1_n rst_lane2_n rst_lane3_n}]
 # Raw resets assert asynchronously at their synchronizers, so they get a bound instead of a clock.

@@ -104,10 +104,11 @@ proc nearest_walk {units start} {
   return $order
 }
 
-# clk_core holds about 7,200 scan flops, so its nine chains run to about 800 flops, over the
-# specification's 640. The 18 port pairs leave no room for more chains without mixing clocks.
-set chain_count [dict create clk_core 9 rclk0 2 rclk1 2 rclk2 2 rclk3 2 clk_cfg 1]
-set max_length 810
+# clk_core holds about 7,200 scan flops, so it takes twelve chains of about 600 flops, under
+# the specification's 640. Each rclk domain (about 850) takes two and clk_cfg (about 90) one:
+# 21 chains on the 21 scan port pairs, none mixing clocks.
+set chain_count [dict create clk_core 12 rclk0 2 rclk1 2 rclk2 2 rclk3 2 clk_cfg 1]
+set max_length 640
 set plans {}
 dict for {port count} $chain_count {
   set units {}
@@ -144,12 +145,12 @@ dict for {port count} $chain_count {
 # Chains take the scan ports in order of x, so that each chain's ports lie above its strip.
 set scan_ins {}
 set scan_outs {}
-for {set bit 0} {$bit < 18} {incr bit} {
+for {set bit 0} {$bit < 21} {incr bit} {
   lappend scan_ins [$block findBTerm "scan_in\[$bit\]"]
   lappend scan_outs [$block findBTerm "scan_out\[$bit\]"]
 }
-if {[llength $plans] != 18} {
-  error "planned [llength $plans] chains for 18 scan port pairs"
+if {[llength $plans] != 21} {
+  error "planned [llength $plans] chains for 21 scan port pairs"
 }
 proc by_x {a b} {
   expr {[lindex [center $a] 0] - [lindex [center $b] 0]}

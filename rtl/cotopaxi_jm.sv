@@ -59,8 +59,8 @@ module cotopaxi_jm #(
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [17:0]  scan_in,        // chains are stitched in the layout
-  output logic [17:0]  scan_out
+  input  logic [20:0]  scan_in,        // chains are stitched in the layout
+  output logic [20:0]  scan_out
 );
 
   logic              core_rst;

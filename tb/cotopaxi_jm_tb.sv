@@ -41,7 +41,7 @@ module cotopaxi_jm_tb;
   logic        s_axi_rready;
   logic        snap_strobe;
   logic [4:0]  alarm;
-  logic [17:0] scan_out;
+  logic [20:0] scan_out;
 
   cotopaxi_jm dut (
     .clk_core      (clk_core),
@@ -97,7 +97,7 @@ module cotopaxi_jm_tb;
     .alarm         (alarm),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (18'd0),
+    .scan_in       (21'd0),
     .scan_out      (scan_out)
   );
 

@@ -45,8 +45,8 @@ module cotopaxi_jm_fourstate_tb;
   logic [4:0]   alarm;
   logic         scan_en;
   logic         scan_mode;
-  logic [17:0]  scan_in;
-  logic [17:0]  scan_out;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
 
   // Every lane sees the same idle inputs.
   cotopaxi_jm dut (
