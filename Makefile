@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/cotopaxi_jm.toml
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all lint model vectors bench mutants coverage function fourstate ci signoff clean
+.PHONY: all lint model vectors bench mutants coverage function fourstate ci signoff own-checks clean
 
 all: lint bench
 
@@ -43,6 +43,7 @@ fourstate:
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/selftest.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -54,3 +55,15 @@ ci: model fourstate
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) report-place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+
+# SIGN-OFF FROM A CLEAN CHECKOUT
+# Every level is built to GDS and the hand-off views, then the sign-off command runs in full and
+# the project's own checks run on the final database. All of them run even when one fails; the
+# target fails if any did.
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see above)"; fi; exit $$status
+
+own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest

@@ -83,3 +83,9 @@ route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS)/cotopaxi_jm_slow.lib $(VIEWS)/cotopaxi_jm_fast.lib $(VIEWS)/cotopaxi_jm_shift.sdc
+
+# Files written beside a stage's database.
+$(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	@test -f $@ || { echo "$@ is missing although $< exists: rerun the final stage"; exit 1; }
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/3_stitch.odb
+	@test -f $@ || { echo "$@ is missing although $< exists: rerun the stitch stage"; exit 1; }

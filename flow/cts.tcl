@@ -82,6 +82,33 @@ foreach pair $sram_clocks {
   $iterm connect $best
   puts [format "%-48s on %-40s %6.1f um from its driver" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# An SRAM clock pin loads 25 fF, as much as fifty flop clock pins, and lies at the macro's
+# edge away from the leaf's registers. Hung straight on a leaf it slowed that leaf and reached
+# 450 ps of insertion. Each one gets a buffer of its own, placed at the leaf's driver, so the
+# leaf sees one buffer input and the buffer drives the wire to the macro.
+set index 0
+foreach pair $sram_clocks {
+  set iterm [lindex $pair 0]
+  set leaf [$iterm getNet]
+  set location {}
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set box [[$driver getInst] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+  if {$location eq {}} {
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  incr index
+}
+puts "SRAM clock buffers: $index"
+detailed_placement
 estimate_parasitics -placement
 
 # CONFIGURATION CLOCK DELAY

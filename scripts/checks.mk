@@ -6,8 +6,8 @@ CHECKS := $(BUILD)/checks
 # The stitch stage writes the chain list beside its database, so the final database implies it.
 GRAY_BUS_ODB ?= $(FLOW_BUILD)/6_final.odb
 GRAY_BUS_SPEF ?= $(FLOW_BUILD)/6_final.spef
-CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/4_cts.odb
-CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_REPORT_SPEF ?= $(FLOW_BUILD)/6_final.spef
 VT_SHARE_ODB ?= $(FLOW_BUILD)/6_final.odb
 SCAN_SHIFT_ODB ?= $(FLOW_BUILD)/6_final.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt

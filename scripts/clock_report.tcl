@@ -36,7 +36,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 # REGISTER CLOCK PINS
-# Flops and macros count as registers; clock gates do not.
+# Flops and SRAM macros count as registers; clock gates do not.
 set domains {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -50,6 +50,19 @@ foreach clock [all_clocks] {
   }
   dict set domains $name $pins
 }
+# OpenSTA does not count the SRAM macros as registers, so their clock pins are added to
+# clk_core, which clocks every macro. A pin that clk_core does not reach fails below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} { lappend macro_pins [get_pins [$iterm getName /]] }
+  }
+}
+if {![llength $macro_pins]} {
+  stop "no SRAM clock pin found"
+}
+dict lappend domains clk_core {*}$macro_pins
 
 # CLOCK TREE PRESENCE
 # Without a tree the clock port's own net reaches the registers.

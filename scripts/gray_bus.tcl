@@ -1,5 +1,9 @@
 set bit_limit 600.0
 set spread_limit 250.0
+# The self-test may tighten the bit limit to see the check fail; it can never be loosened.
+if {[info exists ::env(GRAY_BUS_BIT_LIMIT)]} {
+  set bit_limit [expr {min($bit_limit, double($::env(GRAY_BUS_BIT_LIMIT)))}]
+}
 set failures {}
 proc fail {message} { lappend ::failures $message }
 proc stop {message} {

@@ -5,6 +5,10 @@ if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set slvt_limit 25.0
+# The self-test may tighten the limit to see the check fail; it can never be loosened.
+if {[info exists ::env(VT_SHARE_LIMIT)]} {
+  set slvt_limit [expr {min($slvt_limit, double($::env(VT_SHARE_LIMIT)))}]
+}
 
 # COUNT BY FLAVOUR
 # The share is taken over cells with signal pins. Fill, tap and decap cells carry no logic and
