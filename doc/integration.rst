@@ -100,8 +100,8 @@ adds to it and is the chip's share of the limit. The 20 SRAM macros take about 4
 Scan
 ====
 
-The block has 18 scan chains of at most 640 flops, on ``scan_in[17:0]`` and
-``scan_out[17:0]``. Each chain stays in one clock domain, so the tester clock must reach
+The block has 21 scan chains of at most 640 flops, on ``scan_in[20:0]`` and
+``scan_out[20:0]``. Each chain stays in one clock domain, so the tester clock must reach
 all six clock pins in shift mode. Shift-mode ports are budgeted at 2.0 ns in and out of
 the 5 ns tester period.
 

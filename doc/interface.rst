@@ -184,12 +184,12 @@ Ports
      - bypasses the reset synchronizers
    * - scan_in
      - in
-     - 18
+     - 21
      -
      - scan chain inputs, unread in the RTL
    * - scan_out
      - out
-     - 18
+     - 21
      -
      - scan chain outputs, tied low in the RTL
 

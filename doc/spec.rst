@@ -1051,16 +1051,16 @@ Scan
 ====
 
 All flops except the reset synchronizers are scan flops, swapped after floorplan and
-stitched after global placement. There are about 18 chains of at most 640 flops: nine in
-clk_core (about 611 each), two per rclk (about 425 each) and one in clk_cfg (about 500).
-A chain does not mix clocks, so no lockup latches are needed, and no chain ends on a
-synchronizer's first stage. ``scan_in`` and ``scan_out`` are 18 bits. The RTL leaves
-``scan_in`` unread and ties ``scan_out`` low, and the chains are stitched in the layout.
+stitched after global placement. There are 21 chains of at most 640 flops: twelve in
+clk_core, two per rclk and one in clk_cfg. A chain does not mix clocks, so no lockup
+latches are needed, and no chain ends on a synchronizer's first stage. ``scan_in`` and
+``scan_out`` are 21 bits. The RTL leaves ``scan_in`` unread and ties ``scan_out`` low,
+and the chains are stitched in the layout. The plan's "about 18 chains" gave nine chains
+of about 800 flops in clk_core, so the port count was raised to 21 before RTL freeze.
 
-The stitched design has 10,689 scan flops: 7,211 in clk_core, 847 in each rclk domain and
-89 in clk_cfg (runs/cts.rst). With 18 port pairs the nine clk_core chains hold 801 or 802
-flops, over the 640 above. Chains of 640 without mixing clocks need 21 port pairs (twelve
-chains in clk_core), which is an RTL port change still to be made.
+The stitched design has 10,689 scan flops: 7,212 in clk_core, 847 in each rclk domain and
+89 in clk_cfg. The clk_core chains hold 601 flops each, the rclk chains 423 or 424
+(``build/flow/stitch.log``, runs/signoff_first.rst).
 
 
 Verification plan

@@ -2,8 +2,8 @@
 
 backend: gds views
 
-# Detailed routing shares the machine, so it never takes more than eight threads.
-ROUTE_THREADS ?= $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
+# Detailed routing takes twelve threads at most, which leaves three cores for checks beside it.
+ROUTE_THREADS ?= 12
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LEFS := $(foreach master,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
 

@@ -85,16 +85,21 @@ foreach pair $sram_clocks {
 
 # An SRAM clock pin loads 25 fF, as much as fifty flop clock pins, and lies at the macro's
 # edge away from the leaf's registers. Hung straight on a leaf it slowed that leaf and reached
-# 450 ps of insertion. Each one gets a buffer of its own, placed at the leaf's driver, so the
-# leaf sees one buffer input and the buffer drives the wire to the macro.
+# 450 ps of insertion. Each one gets a buffer of its own, placed at the leaf's driver and fed
+# from the net that feeds that driver, so the leaf keeps its load, and the new buffer stands
+# in the leaf buffer's place: the macro is clocked at about its leaf registers' arrival. Fed
+# from the leaf itself, the buffer's delay put the FFT tables 20 ps after the latest register.
 set index 0
+set reparented 0
 foreach pair $sram_clocks {
   set iterm [lindex $pair 0]
   set leaf [$iterm getNet]
   set location {}
+  set leaf_driver NULL
   foreach driver [$leaf getITerms] {
     if {[$driver isOutputSignal]} {
-      set box [[$driver getInst] getBBox]
+      set leaf_driver [$driver getInst]
+      set box [$leaf_driver getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     }
   }
@@ -105,9 +110,16 @@ foreach pair $sram_clocks {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  if {$leaf_driver ne "NULL" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer_input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $parent
+    incr reparented
+  }
   incr index
 }
-puts "SRAM clock buffers: $index"
+puts "SRAM clock buffers: $index, fed from the net above their leaf: $reparented"
 detailed_placement
 estimate_parasitics -placement
 

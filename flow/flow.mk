@@ -7,10 +7,16 @@ FLOW_HOME ?= /opt/orfs/flow
 
 flow: report-place check-floorplan
 
+# THREADS
+# The stages up to the clock tree run on a fixed thread count, so that a rebuild repeats them
+# exactly whatever THREADS the sign-off runs are given. Placement took 15 minutes on 8 threads
+# and 16 on 2, so more threads buy little here. Detailed routing has its own count.
+FLOW_THREADS := 2
+
 # SYNTHESIS
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has
 # no scan twin.
-ORFS_ARGS := DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(ORFS_WORK) NUM_CORES=$(THREADS) \
+ORFS_ARGS := DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
@@ -36,7 +42,7 @@ synth: $(FLOW_BUILD)/1_synth.odb
 # OWN STAGES
 FLOW_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 STAGE_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FLOW_VT='$(FLOW_VT)'
-OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 COMMON_TCL := flow/common.tcl $(wildcard constraints/*.sdc)
 
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
