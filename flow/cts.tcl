@@ -112,7 +112,16 @@ foreach pair $sram_clocks {
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   if {$leaf_driver ne "NULL" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
     set parent [[$leaf_driver findITerm A] getNet]
-    set buffer_input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    # The new buffer is found as the driver of the macro pin's net, since insert_buffer may
+    # add a suffix to the name that it is given.
+    set new_buffer NULL
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set new_buffer [$candidate getInst] }
+    }
+    if {$new_buffer eq "NULL"} {
+      error "no buffer drives [[$iterm getInst] getName] after insert_buffer"
+    }
+    set buffer_input [$new_buffer findITerm A]
     $buffer_input disconnect
     $buffer_input connect $parent
     incr reparented

@@ -1,6 +1,10 @@
-# Saves a picture of a database: DATABASE=F.odb PICTURE=F.png WIDTH=1000 xvfb-run -a openroad -gui -no_settings scripts/layout_png.tcl
+# Saves a picture of a database:
+#   DATABASE=F.odb PICTURE=F.png WIDTH=1000 [WIRES=1] xvfb-run -a openroad -gui -no_settings scripts/layout_png.tcl
+# With WIRES=1 the signal and clock wires are drawn too; supply nets and fill stay hidden.
 read_db $::env(DATABASE)
-gui::set_display_controls "Layers/*" visible false
+if {![info exists ::env(WIRES)] || !$::env(WIRES)} {
+  gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
