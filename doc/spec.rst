@@ -889,6 +889,34 @@ A 2:1 rectangle of 30,430 um2 is 246.7 x 123.4 um, which we round to 247 x 123 u
 cell area is an estimate and is replaced by the first synthesis, which fixes the
 outline.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from commit 849869c, the last RTL change, which widened the scan ports
+to 21 pairs. Later RTL changes need a reason from a report, a review or a failing test.
+The synthesis of the frozen RTL has 8,967 um2 of standard cells and 9,129 um2 of macros
+(``build/flow/reports/floorplan.txt``). At 53 % utilization in a 2:1 rectangle, on the
+row and track grid, the outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Outline
+     - Width, um
+     - Height, um
+     - Area, um2
+   * - Core
+     - 261.36
+     - 130.68
+     - 34,154.5
+   * - Die (margins of 2.16 um east and west, 1.08 um north and south)
+     - 265.68
+     - 132.84
+     - 35,293.9
+
+The starting utilization is 52.98 %, and the die's aspect ratio is 2.00.
+
 Timing budget at SS
 -------------------
 

@@ -1,4 +1,4 @@
-.PHONY: stitch cts route final gds views backend
+.PHONY: stitch cts route eco final gds views backend
 
 backend: gds views
 
@@ -29,11 +29,19 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/4_cts.odb
 	$(STAGE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/route.log; exit $${PIPESTATUS[0]}
 
+# TIMING ECO ON THE ROUTED DATABASE
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
+	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/5_route.odb
+	$(STAGE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
+
 # FILL AND FINAL DATABASE
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/route.hash FORCE
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash FORCE
 	$(call hash_stamp,$< flow/final.tcl flow/backend.tcl $(COMMON_TCL))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash | $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash | $(FLOW_BUILD)/5_eco.odb
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/final.log; exit $${PIPESTATUS[0]}
 
 # GDS
@@ -80,6 +88,7 @@ $(VIEWS)/cotopaxi_jm_shift.sdc: $(FLOW_BUILD)/6_final.odb $(VIEWS)/cotopaxi_jm_s
 stitch: $(FLOW_BUILD)/3_stitch.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS)/cotopaxi_jm_slow.lib $(VIEWS)/cotopaxi_jm_fast.lib $(VIEWS)/cotopaxi_jm_shift.sdc
