@@ -216,8 +216,8 @@ module deskew_tie (
   logic [LANES-1:0] s1_restart;
   logic [LANES-1:0] s1_origin;
   logic [7:0]       s1_code_step [LANES];
-  logic [19:0]      s1_advance_sum [LANES];     // (gap + 1) * freq as sum and carry words
-  logic [19:0]      s1_advance_carry [LANES];
+  logic [LANES-1:0][19:0] s1_advance_sum;     // (gap + 1) * freq as sum and carry words
+  logic [LANES-1:0][19:0] s1_advance_carry;
   logic [7:0]       s1_correction [LANES];   // (votes * VOTE_GAIN) >>> 3
   logic             s1_cm_form;
   logic [LANES-1:0] s1_cm_members;

@@ -6,11 +6,12 @@ related_clocks = [["clk_cfg", "clk_core"]]
 
 [vars]
 stage = "6_final"
+tree = "build"
 
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$tree/flow/1_2_yosys.v"
+odb = "$tree/flow/$stage.odb"
+gds = "$tree/flow/6_final.gds"
 
 [[mode]]
 name = "func"
