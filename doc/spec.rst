@@ -892,8 +892,10 @@ outline.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from commit 849869c, the last RTL change, which widened the scan ports
-to 21 pairs. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen from commit a975d31. The last two changes widened the scan ports to 21
+pairs and declared two carry-save register arrays packed, so that synthesis keeps their
+bit names (runs/rtl_check_names.rst). Later RTL changes need a reason from a report, a
+review or a failing test.
 The synthesis of the frozen RTL has 8,967 um2 of standard cells and 9,129 um2 of macros
 (``build/flow/reports/floorplan.txt``). At 53 % utilization in a 2:1 rectangle, on the
 row and track grid, the outline is:

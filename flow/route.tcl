@@ -67,15 +67,9 @@ set violations [detailed_route_num_drvs]
 write_db $flow_build/5_route.odb
 
 # ROUTED FIGURES
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
-}
+# The wire length of the routed nets is the sign-off command's figure (routing check).
 set summary [open $reports/route_figures.txt w]
 puts $summary "detailed route violations: $violations"
-puts $summary [format "signal and clock wire length: %.0f um" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
 close $summary
 extract_and_annotate $flow_build/5_route.spef {slow fast}
 unset_case_analysis [get_ports scan_en]
