@@ -76,7 +76,9 @@ proc report_stage {reports name} {
     if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
   }
   puts $summary "cells without taps and macros: $cells, buffers: $buffers, clock tree buffers: $clock_buffers"
-  puts $summary "max slew violations: [sta::max_slew_violation_count], max capacitance violations: [sta::max_capacitance_violation_count], max fanout violations: [sta::max_fanout_violation_count]"
+  # The fanout count is left out: with extracted parasitics it stops OpenROAD (signal 11 in
+  # CheckFanouts), and the SDC sets no fanout limit.
+  puts $summary "max slew violations: [sta::max_slew_violation_count], max capacitance violations: [sta::max_capacitance_violation_count]"
   utl::redirectStringBegin
   report_design_area
   puts $summary [string trim [utl::redirectStringEnd]]
@@ -88,7 +90,7 @@ proc report_stage {reports name} {
   }
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
   report_checks -path_delay min -corner slow -group_path_count 3 -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -violators
   utl::redirectFileEnd
 }
 
