@@ -32,9 +32,12 @@ proc worst {min_max corner} {
 }
 set setup_before [worst max slow]
 set hold_before [worst min fast]
-puts [format "before the ECO: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+puts [format "before the ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance violations" \
+  $setup_before $hold_before $slew_before $cap_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$cap_before} {
   puts "no failing endpoint: the routed database is kept as it is"
   file copy -force $flow_build/5_route.odb $flow_build/5_eco.odb
   file copy -force $flow_build/5_route.spef $flow_build/5_eco.spef
@@ -47,7 +50,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Routed wires run longer than their global routes, so a few nets pass the 320 ps slew limit.
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
@@ -98,7 +103,8 @@ write_db $flow_build/5_eco.odb
 extract_and_annotate $flow_build/5_eco.spef {slow fast}
 unset_case_analysis [get_ports scan_en]
 report_stage $reports eco
-puts [format "after the ECO: setup %.1f ps at SS, hold %.1f ps at FF" [worst max slow] [worst min fast]]
+puts [format "after the ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance violations" \
+  [worst max slow] [worst min fast] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {$violations} {
   error "the ECO's detailed route left $violations violations, see $reports/eco_drc.rpt"
 }
