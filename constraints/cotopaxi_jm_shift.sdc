@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset port deasserted while it shifts.
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_lane0_n rst_lane1_n rst_lane2_n rst_lane3_n}]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -30,7 +32,7 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # TESTER PORTS
 source /opt/signoff/sdc.tcl
 set tester_edge [at_mean_arrival scan_clk]
-set data_inputs [get_ports -filter "direction == input" {lane* s_axi_* snap_strobe rst_* scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {lane* s_axi_* snap_strobe scan_in*}]
 set_input_delay {*}$tester_edge -max 2000 $data_inputs
 set_input_delay {*}$tester_edge -min 0 $data_inputs
 set_output_delay {*}$tester_edge -max 2000 [all_outputs]

@@ -30,18 +30,27 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/4_cts.odb
 	  | tee $(FLOW_BUILD)/route.log; exit $${PIPESTATUS[0]}
 
 # TIMING ECO ON THE ROUTED DATABASE
+# The functional ECO repairs slew, setup and hold with the func constraints, then the shift ECO
+# repairs hold with the shift constraints. Each reroutes only the nets that it touched.
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
 	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/5_route.odb
-	$(STAGE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 \
-	  | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ENV) ECO_MODE=func ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_BUILD)/eco_shift.hash: $(FLOW_BUILD)/eco.hash FORCE
+	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/eco_shift.hash | $(FLOW_BUILD)/5_eco.odb
+	$(STAGE_ENV) ECO_MODE=shift ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
 
 # FILL AND FINAL DATABASE
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash FORCE
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco_shift.hash FORCE
 	$(call hash_stamp,$< flow/final.tcl flow/backend.tcl $(COMMON_TCL))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash | $(FLOW_BUILD)/5_eco.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash | $(FLOW_BUILD)/5_eco_shift.odb
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/final.log; exit $${PIPESTATUS[0]}
 
 # GDS
@@ -88,7 +97,7 @@ $(VIEWS)/cotopaxi_jm_shift.sdc: $(FLOW_BUILD)/6_final.odb $(VIEWS)/cotopaxi_jm_s
 stitch: $(FLOW_BUILD)/3_stitch.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_eco.odb
+eco: $(FLOW_BUILD)/5_eco_shift.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS)/cotopaxi_jm_slow.lib $(VIEWS)/cotopaxi_jm_fast.lib $(VIEWS)/cotopaxi_jm_shift.sdc

@@ -44,7 +44,11 @@ proc report_stage {reports name} {
 
   # CLOCK TREES
   puts $summary ""
-  foreach clock {clk_core clk_cfg rclk0 rclk1 rclk2 rclk3} {
+  set clock_names {}
+  foreach clock_object [all_clocks] {
+    lappend clock_names [get_name $clock_object]
+  }
+  foreach clock [lsort $clock_names] {
     foreach corner {slow fast} {
       puts $summary [format "%-8s %-5s mean register arrival %7.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     }

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
-load_stage $flow_build/5_eco.odb
+load_stage $flow_build/5_eco_shift.odb
 
 set block [ord::get_db_block]
 set reports $flow_build/reports

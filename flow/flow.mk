@@ -43,7 +43,8 @@ synth: $(FLOW_BUILD)/1_synth.odb
 FLOW_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 STAGE_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FLOW_VT='$(FLOW_VT)'
 OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
-COMMON_TCL := flow/common.tcl $(wildcard constraints/*.sdc)
+# The stages read the functional constraints only; the shift ECO adds the shift constraints.
+COMMON_TCL := flow/common.tcl constraints/cotopaxi_jm_func.sdc
 
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash FORCE
 	$(call hash_stamp,$< flow/floorplan.tcl flow/pdn.tcl $(COMMON_TCL))
