@@ -49,12 +49,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants and coverage, the reference model, the flow through placement, the early
-# sign-off on the placed database and the floorplan and scan check.
+# The bench with mutants and coverage, the reference model, the flow through placement and scan
+# stitching, the floorplan and scan check, and the early sign-off on the stitched database, whose
+# scan ports the constraints name.
 ci: model fourstate
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) report-place check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+	$(MAKE) report-place check-floorplan stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_stitch.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # Every level is built to GDS and the hand-off views, then the sign-off command runs in full and

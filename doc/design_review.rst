@@ -78,7 +78,7 @@ changed this table.
      - A clocked stage after each reset synchronizer drives the domain's synchronous
        resets, and the reset tree is timed.
      - timing after the clock tree
-     - reset tree timed and repaired after the clock tree (runs/cts.rst); the crossings check passes on the placed database
+     - reset tree timed on the extracted final database, where reset paths meet setup; the crossings check passes in the full sign-off run (runs/signoff_first.rst)
    * - DR-7
      - medium
      - With a one-bit block-floating-point shift, x = 16,000(1-j) and y = -x with the
@@ -96,7 +96,7 @@ changed this table.
      - rclk insertion to the lane input flops of 250 ps or less at SS, and lane hold
        timed at SS and FF.
      - timing after the clock tree, insertion report
-     - after the clock tree, lane input flops at 170 ps or less at SS and lane hold met at SS and FF with placement parasitics (runs/cts.rst); extraction open
+     - on the extracted final database, lane input flops at 152.1 ps or less at SS, and lane hold met at SS and FF in the full sign-off run (runs/signoff_first.rst)
    * - DR-9
      - high
      - The load read capture words j and 255-j, whose samples do not pair as the first
@@ -133,7 +133,7 @@ changed this table.
      - The read data are bound at 500 ps like the Gray pointers, and the specification
        states the remaining margin.
      - Gray-bus report
-     - on placement estimates after the clock tree, read data up to 302 ps and pointer bits up to 105 ps (runs/cts.rst); extraction open
+     - on extracted parasitics of the final database, read data up to 303.0 ps, pointer bits up to 144.9 ps and spread up to 81.0 ps (runs/signoff_first.rst)
    * - DR-13
      - high
      - After a clear, every update writes the whole word. With forwarding matched by

@@ -109,7 +109,12 @@ the 5 ns tester period.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database. None has been built yet.
+``make views`` builds these views from the final database into ``build/flow/views``. Each
+Liberty view is written in an OpenROAD session of its own with one corner loaded, from
+constraints without ``set_driving_cell``, so that the fast view keeps the fast
+clock-to-output and no driving cell is counted into the arcs. The first build was made
+from the layout of runs/layout_first_pass.rst, whose timing misses are listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -117,20 +122,20 @@ The Makefile builds these views from the routed database. None has been built ye
 
    * - View
      - Content
-   * - GDS
-     - full layout of the block
-   * - LEF
-     - abstract with pins, M7 track blockages and M9 power pins
-   * - Liberty
-     - one per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - Verilog of the routed block with the scan chains
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one for ``func`` and one for ``shift``
-   * - Gray-bus report
-     - per-bit delay and spread of each Gray bus and the buffer read data
+   * - ``cotopaxi_jm.gds``
+     - full layout of the block; the SRAM macros are empty cells named after their LEF
+   * - ``cotopaxi_jm.lef``
+     - abstract with pins, occupied layers and the M9 supply pins
+   * - ``cotopaxi_jm_slow.lib``, ``cotopaxi_jm_fast.lib``
+     - port timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C); there is no TT view yet
+   * - ``cotopaxi_jm.v``
+     - Verilog of the routed block with the scan chains, without filler and tap cells
+   * - ``cotopaxi_jm_slow.spef``, ``cotopaxi_jm_fast.spef``
+     - parasitics of the routed block; the kit has one set of extraction rules, so the two
+       are the same
+   * - ``cotopaxi_jm_func.sdc``, ``cotopaxi_jm_shift.sdc``
+     - the constraints of each mode as the timer read them on the final database
 
+The Gray-bus report is not a view: ``make gray-bus`` writes it to ``build/checks``.
 The crossings between rclk and clk_core are inside the block and signed off there. The
 Liberty views model only the port timing.

@@ -896,7 +896,7 @@ The RTL is frozen from commit a975d31. The last two changes widened the scan por
 pairs and declared two carry-save register arrays packed, so that synthesis keeps their
 bit names (runs/rtl_check_names.rst). Later RTL changes need a reason from a report, a
 review or a failing test.
-The synthesis of the frozen RTL has 8,967 um2 of standard cells and 9,129 um2 of macros
+The synthesis of the frozen RTL has 9,001 um2 of standard cells and 9,129 um2 of macros
 (``build/flow/reports/floorplan.txt``). At 53 % utilization in a 2:1 rectangle, on the
 row and track grid, the outline is:
 
@@ -909,15 +909,15 @@ row and track grid, the outline is:
      - Height, um
      - Area, um2
    * - Core
-     - 261.36
-     - 130.68
-     - 34,154.5
+     - 261.90
+     - 130.95
+     - 34,295.8
    * - Die (margins of 2.16 um east and west, 1.08 um north and south)
-     - 265.68
-     - 132.84
-     - 35,293.9
+     - 266.22
+     - 133.11
+     - 35,436.5
 
-The starting utilization is 52.98 %, and the die's aspect ratio is 2.00.
+The starting utilization is 52.86 %, and the die's aspect ratio is 2.00.
 
 Timing budget at SS
 -------------------

@@ -64,3 +64,30 @@ parasitics with ideal clocks.
      - 0
      - 20,906 after the first iteration
      - 58% utilization
+   * - `rtl_check_names <rtl_check_names.rst>`_
+     - 849869c
+     - clock tree; sign-off's rtl check failed on renumbered registers
+     - +5.3 (clk_core)
+     - 0
+     - +4.6 (FF)
+     - not routed
+     - not routed
+     - 
+   * - `layout_first_pass <layout_first_pass.rst>`_
+     - a975d31
+     - detailed route, fill, GDS and views; both ECOs not routed
+     - -37.9 (clk_core, extracted)
+     - -37.9
+     - -2.8 (FF)
+     - 0
+     - 0 (router)
+     - 10,620 um2 cells, 9,129 um2 macros
+   * - `signoff_first <signoff_first.rst>`_
+     - a975d31
+     - full sign-off run: 24 checks pass, ir, slack, clocks and electrical fail
+     - -37.9 (func SS)
+     - -37.9
+     - -2.8 (func FF), -42.7 (shift FF)
+     - 0
+     - 0 judged
+     - 75,512 cells placed

@@ -10,7 +10,7 @@ SELFTEST := $(BUILD)/selftest
 #   vt-share      SLVT limit tightened to 5%
 #   scan-shift    a chain list with one flop moved to the next chain
 #   floorplan     the floorplan database, before the flops are swapped for scan flops
-#   fourstate     an RTL copy whose alarm register is left out of the reset
+#   fourstate     an RTL copy whose write-response valid is left out of the reset
 define expect_fail
 	@echo "self-test: $(1)"
 	@set -o pipefail; if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -29,7 +29,7 @@ check-selftest: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_place.odb $(FLOW_B
 	$(call expect_fail,scan-shift,$(PYTHON) scripts/scan_shift/run.py --netlist $(SELFTEST)/scan_netlist.v --chains $(SELFTEST)/scan_chains_moved.txt --out $(SELFTEST)/scan_shift --threads $(SCAN_SHIFT_THREADS),FAIL)
 	$(call expect_fail,floorplan,CHECK_ODB=$(FLOW_BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL)
 	rm -rf $(SELFTEST)/rtl && cp -r rtl $(SELFTEST)/rtl
-	sed -i 's/^      alarm <= .0;$$/      alarm <= alarm;/' $(SELFTEST)/rtl/csr_block.sv
-	grep -q '^      alarm <= alarm;$$' $(SELFTEST)/rtl/csr_block.sv
+	sed -i '0,/^      bvalid <= 1.b0;$$/s//      bvalid <= bvalid;/' $(SELFTEST)/rtl/axil_slave.sv
+	grep -q '^      bvalid <= bvalid;$$' $(SELFTEST)/rtl/axil_slave.sv
 	$(call expect_fail,fourstate,tests/fourstate/run.sh --rtl $(SELFTEST)/rtl --out $(SELFTEST)/fourstate,FOURSTATE FAIL)
 	@echo "check-selftest: PASS (every own check failed on its bad input)"
