@@ -31,19 +31,22 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/4_cts.odb
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The functional ECO repairs slew, setup and hold with the func constraints, then the shift ECO
-# repairs hold with the shift constraints. Each reroutes only the nets that it touched.
+# repairs hold with the shift constraints. Each reroutes only the nets that it touched. They
+# are off by default (ECO_REPAIR=0), which rebuilds the recorded first pass; ECO_REPAIR=1 runs
+# them.
+ECO_REPAIR ?= 0
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
-	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
+	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/5_route.odb
-	$(STAGE_ENV) ECO_MODE=func ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(STAGE_ENV) ECO_MODE=func ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_BUILD)/eco_shift.hash: $(FLOW_BUILD)/eco.hash FORCE
-	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS))
+	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/eco_shift.hash | $(FLOW_BUILD)/5_eco.odb
-	$(STAGE_ENV) ECO_MODE=shift ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(STAGE_ENV) ECO_MODE=shift ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
 
 # FILL AND FINAL DATABASE

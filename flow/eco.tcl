@@ -6,6 +6,15 @@ set mode $::env(ECO_MODE)
 set input [dict get {func 5_route shift 5_eco} $mode]
 set output [dict get {func 5_eco shift 5_eco_shift} $mode]
 set sdc_file constraints/cotopaxi_jm_$mode.sdc
+
+# ECO_REPAIR=0 passes the database through, as the recorded first pass did: the repairs are
+# written, but the functional one's detailed route stopped on DRT-1231.
+if {$::env(ECO_REPAIR) eq "0"} {
+  puts "$mode ECO repairs are off (ECO_REPAIR=0): $input passes through"
+  file copy -force $flow_build/$input.odb $flow_build/$output.odb
+  file copy -force $flow_build/$input.spef $flow_build/$output.spef
+  exit
+}
 load_stage $flow_build/$input.odb
 
 # TIMING ECO ON THE ROUTED DATABASE
