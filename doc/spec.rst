@@ -1090,7 +1090,7 @@ of about 800 flops in clk_core, so the port count was raised to 21 before RTL fr
 
 The stitched design has 10,689 scan flops: 7,212 in clk_core, 847 in each rclk domain and
 89 in clk_cfg. The clk_core chains hold 601 flops each, the rclk chains 423 or 424
-(``build/flow/stitch.log``, runs/signoff_first.rst).
+(runs/layout_first_pass.rst).
 
 
 Verification plan

@@ -117,7 +117,9 @@ flow's own two-corner timing. With plain buffers only it stopped at 62 buffers w
 
 Neither ECO reached a routed database before the time set for this pass ran out, so the
 final database was written from the routed database as it stood (``5_route.odb`` copied to
-``5_eco_shift.odb``, then ``flow/final.tcl``). The misses that the ECOs were written for
+``5_eco_shift.odb``, then ``flow/final.tcl``). The ECO stages now pass the database through
+unless ``ECO_REPAIR=1`` is given, so ``make signoff`` rebuilds this pass; ``make views``
+was run that way on the same build, from the routed database to the views. The misses that the ECOs were written for
 stand in ``signoff/pending`` with their figures from the sign-off run.
 
 Fill, final database and GDS

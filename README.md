@@ -93,6 +93,8 @@ check, and `make check-selftest`, which runs each own check once on a bad input 
 requires it to fail. The stages are stamped by the content of their inputs, so a stage
 reruns only when a script, the RTL or the functional constraints change. Stages up to the
 clock tree run on 2 threads and routing on 12 (`ROUTE_THREADS`), whatever `THREADS` is.
+The two ECO stages on the routed database are off by default (`ECO_REPAIR=0`), which
+rebuilds the recorded first pass; `ECO_REPAIR=1` runs their repairs.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
