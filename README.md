@@ -31,7 +31,7 @@ that made it (see runs/runs.rst).
 | Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass; the RTL match rests on 20,000 random cycles for 80 of 34,448 points | same |
 | Setup and hold, every mode, SS and FF, extracted | func setup -37.9 ps (1 endpoint), func hold -2.8 ps at FF (1 endpoint), shift hold -43 ps (up to 56 endpoints); all else met | same, pending |
 | Slew, capacitance and fanout | 40 pins over the 320 ps slew limit (worst 411.5 ps) | same, pending |
-| Routing on M2 to M7 with no violation, every third M7 track free | router: 0 violations after 5 iterations; sign-off routing check passes; 473,946 um of wire, 430 um on M7 | runs/layout_first_pass.rst |
+| Routing on M2 to M7 with no violation, every third M7 track free | router: 0 violations after 5 iterations; sign-off routing check passes; 473,946 um of wire, 430 um on M7; the M7 track blockages are in place | runs/layout_first_pass.rst, `make check-floorplan` |
 | DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 28,017 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | full `signoff run` |
 | Static IR drop 3% per rail | VDD 4.41%, VSS 5.35% at the east histogram macro, over; pending | same |
 | Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 71.6 ps; insertion 363.6 ps (clk_core) and 361.7 ps (clk_cfg) at SS, over; lane input flops 152 ps | `scripts/clock_report.tcl` on the extracted final database, pending |
@@ -40,7 +40,7 @@ that made it (see runs/runs.rst).
 | Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops; every chain shifts | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
 | Starting utilization 53% in a 2:1 rectangle | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um | `make check-floorplan` |
-| About 50,000 placed instances (an estimate) | 75,512 placed cells and 20 macros at sign-off | runs/layout_first_pass.rst |
+| About 50,000 placed instances (an estimate) | 75,512 placed cells and 20 macros at sign-off | full `signoff run` |
 
 ## RTL freeze
 
