@@ -109,7 +109,8 @@ The project's own checks ran on the same final database and its extracted SPEF:
      - pass
      - control outputs known on 171 clk_core edges after reset
 
-``make check-selftest`` ran each of them once on a bad input and required it to fail. The
+``make check-selftest`` ran each of them once on a bad input and required it to fail, and
+all six did (``check-selftest: PASS``). The
 first bad input of the four-state check, the alarm register left out of the reset, did not
 make it fail: the register loads a known value on the first clock after reset, before the
 check samples. The check's bad input is now the write-response valid of the AXI slave,
