@@ -73,7 +73,11 @@ Failed
   over all six trees (scan_in into clk_core chains, the AXI inputs into clk_cfg). The
   shift ECO adds hold buffers for them and has not been routed yet.
 - The clock slew miss is one clk_cfg leaf of the AXI slave.
-- The IR drop is worst at the east histogram macro. We have not traced the cause yet.
+- The IR drop is worst at the east histogram macro. In ``ir/VSS.voltage.csv`` the mean
+  drop of the standard-cell pins rises from 4.9 mV in the westmost 20 um to 13.7 mV
+  between 240 and 260 um. The last VDD M9 strap ends at 245.8 um, 18 um short of the core's
+  east edge, but VSS, which has a strap at 262.6 um, drops more, so the cause is not traced
+  yet.
 
 Each stands in ``signoff/pending`` with these figures.
 

@@ -125,4 +125,5 @@ Open, as listed in `signoff/pending`:
 - The sign-off's power is 131.4 mW at TT, 105.9 mW of it in the SRAM macros (from their
   Liberty views and the specification's per-macro figures) against the plan's 43 mW. It is
   an estimate, and the difference has not been traced yet.
-- CI takes about 45 minutes (ORFS synthesis, placement and mutants), against an aim of 20.
+- CI took 36 minutes on a clean clone at commit c3fe061 (ORFS synthesis, placement and
+  mutants most of it), against an aim of 20.
