@@ -74,3 +74,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_fft_cycles"
 max = 2999
+
+# Outline of RTL freeze: 53% starting utilization in a 2:1 rectangle (die 266.22 x 133.11 um)
+[[goal]]
+figure = "die_area_um2"
+min = 35400
+max = 35437
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
