@@ -1,9 +1,14 @@
 # Slack of every endpoint in one path group and corner, from a report in end format.
 proc endpoint_slacks {group min_max corner} {
   utl::redirectStringBegin
-  report_checks -path_delay $min_max -corner $corner -path_group [list $group] -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 2
+  set failed [catch {
+    report_checks -path_delay $min_max -corner $corner -path_group [list $group] -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 2
+  } message]
   set text [utl::redirectStringEnd]
+  if {$failed} {
+    error "endpoint slacks of $group: $message"
+  }
   set slacks {}
   foreach line [split $text "\n"] {
     if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
@@ -25,7 +30,7 @@ proc report_stage {reports name} {
   set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
   foreach group $groups {
     foreach check {max min} {
-      foreach corner {slow fast} {
+      foreach corner $::flow_corners {
         set slacks [endpoint_slacks $group $check $corner]
         if {![llength $slacks]} continue
         set tns 0.0
@@ -49,7 +54,7 @@ proc report_stage {reports name} {
     lappend clock_names [get_name $clock_object]
   }
   foreach clock [lsort $clock_names] {
-    foreach corner {slow fast} {
+    foreach corner $::flow_corners {
       puts $summary [format "%-8s %-5s mean register arrival %7.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     }
   }
@@ -60,12 +65,18 @@ proc report_stage {reports name} {
     }
     puts $summary [format "rclk%d latest arrival at the lane input flops %.1f ps" $lane $latest]
   }
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     utl::redirectStringBegin
-    report_clock_latency -scenes $corner
-    report_clock_skew -setup -scenes $corner
-    report_clock_skew -hold -scenes $corner
-    puts $summary "CLOCKS AT THE $corner CORNER\n[utl::redirectStringEnd]"
+    set failed [catch {
+      report_clock_latency -scenes $corner
+      report_clock_skew -setup -scenes $corner
+      report_clock_skew -hold -scenes $corner
+    } message]
+    set text [utl::redirectStringEnd]
+    if {$failed} {
+      error "clock reports at the $corner corner: $message"
+    }
+    puts $summary "CLOCKS AT THE $corner CORNER\n$text"
   }
 
   # SIZE
@@ -89,13 +100,22 @@ proc report_stage {reports name} {
   close $summary
 
   utl::redirectFileBegin $reports/${name}_timing.rpt
-  foreach group $groups {
-    report_checks -path_delay max -corner slow -path_group [list $group] -group_path_count 2 -fields {slew cap fanout} -digits 1
-  }
-  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
-  report_checks -path_delay min -corner slow -group_path_count 3 -digits 1
-  report_check_types -max_slew -max_capacitance -violators
+  set failed [catch {
+    set late [lindex $::flow_corners 0]
+    foreach group $groups {
+      report_checks -path_delay max -corner $late -path_group [list $group] -group_path_count 2 -fields {slew cap fanout} -digits 1
+    }
+    set count 5
+    foreach corner [lreverse $::flow_corners] {
+      report_checks -path_delay min -corner $corner -group_path_count $count -digits 1
+      set count 3
+    }
+    report_check_types -max_slew -max_capacitance -violators
+  } message]
   utl::redirectFileEnd
+  if {$failed} {
+    error "timing report $name: $message"
+  }
 }
 
 # New buffers join no fence. Each one whose nets reach only one lane's fence and ports is added

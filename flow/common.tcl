@@ -4,8 +4,13 @@ set sdc_file constraints/cotopaxi_jm_func.sdc
 set sram_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
 # LIBRARIES
-define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
+# A session loads both corners unless FLOW_CORNERS names one. Shift-mode hold is repaired one
+# corner a session, as sign-off times it: with both loaded, the tester clock's reference register
+# is chosen over both corners and differs from sign-off's.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set tag [dict get {slow SS fast FF} $corner]
   foreach vt $::env(FLOW_VT) {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {

@@ -1,18 +1,22 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-# The functional ECO reads the routed database, the shift ECO the functional ECO's result.
 set mode $::env(ECO_MODE)
-set input [dict get {func 5_route shift 5_eco} $mode]
-set output [dict get {func 5_eco shift 5_eco_shift} $mode]
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 set sdc_file constraints/cotopaxi_jm_$mode.sdc
+set tag ${output}_[join $flow_corners _]
 
-# ECO_REPAIR=0 passes the database through, as the recorded first pass did: the repairs are
-# written, but the functional one's detailed route stopped on DRT-1231.
+proc pass_through {} {
+  if {$::input eq $::output} return
+  foreach suffix {odb spef} {
+    file copy -force $::flow_build/$::input.$suffix $::flow_build/$::output.$suffix
+  }
+}
+
 if {$::env(ECO_REPAIR) eq "0"} {
   puts "$mode ECO repairs are off (ECO_REPAIR=0): $input passes through"
-  file copy -force $flow_build/$input.odb $flow_build/$output.odb
-  file copy -force $flow_build/$input.spef $flow_build/$output.spef
+  pass_through
   exit
 }
 load_stage $flow_build/$input.odb
@@ -29,7 +33,7 @@ set reports $flow_build/reports
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_*}]
 
-foreach corner {slow fast} {
+foreach corner $flow_corners {
   read_spef -corner $corner $flow_build/$input.spef
 }
 set ::clock_tree_built 1
@@ -39,7 +43,7 @@ read_sdc $sdc_file
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
-report_stage $reports ${output}_pre
+report_stage $reports ${tag}_pre
 
 proc worst {min_max corner} {
   set worst inf
@@ -50,17 +54,22 @@ proc worst {min_max corner} {
   }
   return $worst
 }
-set setup_before [worst max slow]
-set hold_before [expr {min([worst min fast], [worst min slow])}]
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners {worst min $corner}]]
+}
+proc worst_setup {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners {worst max $corner}]]
+}
+set setup_before [worst_setup]
+set hold_before [worst_hold]
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
-puts [format "before the $mode ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance violations" \
+puts [format "before the $mode ECO at $flow_corners: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_before $hold_before $slew_before $cap_before]
 
 if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$cap_before} {
   puts "no failing endpoint: the routed database is kept as it is"
-  file copy -force $flow_build/$input.odb $flow_build/$output.odb
-  file copy -force $flow_build/$input.spef $flow_build/$output.spef
+  pass_through
   exit
 }
 
@@ -123,18 +132,62 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "$mode ECO: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 global_connect
 
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin that has lost its access point next to a new
+# cell, on a net that the repair did not touch. The wires of every net on that cell and on its
+# neighbours are then removed as well and the route is run again.
+proc strip_around {inst} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set stripped 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+    }
+  }
+  return $stripped
+}
+
 set_thread_count $threads
-detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_log\n$message"]
+  if {![llength $pins] || $attempt >= 3} {
+    error "the $mode ECO's detailed route stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose instance $inst_name is not in the database"
+    }
+    puts "DRT-1231 on $pin: [strip_around $inst] nets around $inst_name lose their wires"
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 set violations [detailed_route_num_drvs]
 write_db $flow_build/$output.odb
-extract_and_annotate $flow_build/$output.spef {slow fast}
-report_stage $reports $output
-puts [format "after the $mode ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance violations" \
-  [worst max slow] [expr {min([worst min fast], [worst min slow])}] [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count]]
+extract_and_annotate $flow_build/$output.spef $flow_corners
+report_stage $reports $tag
+puts [format "after the $mode ECO at $flow_corners: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  [worst_setup] [worst_hold] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {$violations} {
-  error "the $mode ECO's detailed route left $violations violations, see $reports/${output}_drc.rpt"
+  error "the $mode ECO's detailed route left $violations violations, see $reports/${tag}_drc.rpt"
 }

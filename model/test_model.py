@@ -295,7 +295,7 @@ class HistogramTest(unittest.TestCase):
         self.assertEqual(engine.counter(261), 1)
 
     def test_neighbour_bins_after_clear(self):
-        # issue 5 case 1: bins 2k and 2k+1 back to back right after a clear
+        # DR-13: bins 2k and 2k+1 back to back right after a clear
         samples = {cycle: 10 - 256 + (cycle % 2) for cycle in range(1, 21)}
         engine = model.HistEngine()
         run_engine(engine, samples, clears={0})
@@ -308,7 +308,7 @@ class HistogramTest(unittest.TestCase):
         self.assertLess(engine.counter(10) + engine.counter(11), 20)
 
     def test_clear_during_burst(self):
-        # issue 5 case 2: samples entering at cycles 8..19 reach E2 after the clear at cycle 10
+        # DR-14: samples entering at cycles 8..19 reach E2 after the clear at cycle 10
         samples = {cycle: 44 for cycle in range(20)}
         engine = model.HistEngine()
         run_engine(engine, samples, clears={10})

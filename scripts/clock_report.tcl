@@ -17,6 +17,9 @@ if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
 source flow/common.tcl
 load_stage $::env(CHECK_ODB)
 set block [ord::get_db_block]
+# Clocks are propagated before the estimate: on ideal clocks the estimate leaves every clock
+# net without parasitics.
+set_propagated_clock [all_clocks]
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {![file exists $::env(CHECK_SPEF)]} {
@@ -30,7 +33,6 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimates (no SPEF given)"
 }
-set_propagated_clock [all_clocks]
 # Insertion is quoted without the 5% OCV derate of the constraints, as the targets are.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
