@@ -816,41 +816,121 @@ tracks across 247 um. M8 and M9 carry power only.
 Power grid
 ==========
 
-The standard cells get M1 and M2 rails under M5 and M6 straps. M8 and M9 straps sit on
-top, and the block's power pins are on M9. The M6 to M8 via stacks land only on free M7
-tracks. Each macro gets a separate M4 to M5 grid.
+The standard cells get M1 and M2 rails, tied to M5 and M6 straps. M7 joins M6 to M8, and
+M8 and M9 carry power only. The block's supply pins are the M9 straps. Every SRAM has a
+denser M5 and M7 grid of its own that reaches its M4 supply stripes. The core's M5 and M7
+straps stop at the 2 um macro halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 58
+
+   * - Layer
+     - Width, um
+     - Pitch per net, um
+     - Placement
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - VDD and VSS side by side, 0.072 um apart
+   * - M6
+     - 0.288
+     - 5.4
+     - VDD half a pitch (2.7 um) from VSS
+   * - M7
+     - 0.032
+     - 5.376
+     - VDD and VSS on the two free tracks between reserved ones
+   * - M8
+     - 1.6
+     - 5.4
+     - centred on the M6 strap of the same net
+   * - M9
+     - 1.6
+     - 10.8
+     - VDD 5.4 um from VSS, both nets within 7.1 um of each core edge
+   * - M5 over an SRAM
+     - 0.12
+     - 2.16
+     - across its M4 supply stripes
+   * - M7 over an SRAM
+     - 0.032
+     - 2.304
+     - on free tracks, counted from the macro's west edge
 
 Static IR drop is held to 3 % per rail, 21 mV at 0.7 V (TT), measured from the M9 pins.
-The SRAM figures are 2.0 mW per fakeram_256x64, 2.5 mW per fakeregfile_128x64 and
-1.2 mW per fakeram7_256x32.
+We size the grid for 2.3 % (16 mV) on the first layout, so that a new placement keeps some
+room. The strap sizes follow from the fakeregfile_128x64 macros, which draw 8.3 mW each
+(about 12 mA a rail) through 44 M4 stripes per net. Sign-off feeds each stripe at its
+middle, 0.27 mA a stripe.
+
+- M7 is a single track (0.4 ohm/sq over 0.032 um, 12.5 ohm/um). M8 therefore lies on the
+  M6 strap of its own net, so that the V7 array stands on the V6 array and M7 carries no
+  current between them. This puts the nets half a pitch apart on M6 and leaves 1.1 um
+  between M8 straps, over the 1.0 um that wide M8 needs.
+- M5 straps 2.16 um apart keep the middle of every M4 stripe (5.1 ohm/um) within 1.08 um
+  of a strap of its net, 1.5 mV at most.
+- An M6 strap over a fakeregfile carries about 1.9 mA. M7 drops every 2.304 um share it
+  out, so that its run and its V6 arrays (2 ohm each) take about 1.5 mV.
+- Sign-off feeds the grid over the whole M9 straps, so their pitch sets the M8 run. With a
+  strap of each net within 7.1 um of the core edge, the east macros are fed like the rest.
+
+M5, M6 and M7 cover the same share of the cell area as on the first layout (4.4, 10.8 and
+1.1 %). Over the macros and their halos M5 covers 7.9 % and M7 2.0 %. With only this grid
+replaced, the first layout's placement drops 1.36 % on VDD and 1.29 % on VSS, and no SRAM
+drops more than 6.2 mV (runs/ir_grid.rst).
+
+Power budget
+------------
+
+The table gives the power of the full sign-off run on the first layout (RTL a975d31,
+runs/signoff_first.rst), on test=workload at TT. Each SRAM row is its Liberty power at the
+workload's activity plus the figure that sign-off adds per macro, 2.0 mW per
+fakeram_256x64, 2.5 mW per fakeregfile_128x64 and 1.2 mW per fakeram7_256x32. The SRAM
+figures are estimates, because the macros have typical-only models that state little power.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
-   * - Macro
+   * - Part
      - Count
-     - mW each
      - mW
-   * - fakeram_256x64
-     - 8
-     - 2.0
-     - 16.0
+     - Of which added per macro, mW
+   * - Clock network
+     -
+     - 9.1
+     -
+   * - Registers
+     -
+     - 11.4
+     -
+   * - Other standard cells
+     -
+     - 5.0
+     -
    * - fakeregfile_128x64
      - 10
-     - 2.5
+     - 83.4
      - 25.0
+   * - fakeram_256x64
+     - 8
+     - 19.4
+     - 16.0
    * - fakeram7_256x32
      - 2
-     - 1.2
+     - 3.1
      - 2.4
    * - Total
-     - 20
      -
+     - 131.4
      - 43.4
 
-That is 62 mA at 0.7 V before the standard cells. The cell power is taken from the
-workload run's activity once the netlist exists.
+That is 188 mA at 0.7 V, 81 % of it in the SRAMs.
 
 
 Sizes and margins
