@@ -42,6 +42,7 @@ fourstate:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/checks.mk
 -include scripts/selftest.mk
 
@@ -49,21 +50,29 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants and coverage, the reference model, the flow through placement and scan
-# stitching, the floorplan and scan check, and the early sign-off on the stitched database, whose
-# scan ports the constraints name.
-ci: model fourstate
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) report-place check-floorplan stitch
+# The bench with mutants and coverage, the reference model and the four-state run go side by
+# side with the flow through placement, the floorplan and scan check and scan stitching, which
+# is the longer branch. The early sign-off on the stitched database, whose scan ports the
+# constraints name, follows.
+.PHONY: ci-function ci-flow
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_stitch.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 
+ci-function: model fourstate
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
+ci-flow:
+	$(MAKE) -j 1 report-place check-floorplan stitch
+
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# Every level is built to GDS and the hand-off views, then the sign-off command runs in full and
-# the project's own checks run on the final database. All of them run even when one fails; the
-# target fails if any did.
-signoff: gds views
+# Every level is built to GDS, then the hand-off views are written, the sign-off command runs in
+# full with its record in runs/signoff.csv, and the project's own checks run on the final
+# database. All of them run even when one fails; the target fails if any did.
+signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see above)"; fi; exit $$status
 

@@ -1,4 +1,4 @@
-.PHONY: stitch cts route eco final gds views backend
+.PHONY: stitch cts shift-hold global-route route eco final gds views backend
 
 backend: gds views
 
@@ -21,33 +21,53 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/stitch.hash FORCE
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash | $(FLOW_BUILD)/3_stitch.odb
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/cts.log; exit $${PIPESTATUS[0]}
 
-# ROUTING
-$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.hash FORCE
+# SHIFT-MODE HOLD
+# One session a corner, fast first, as sign-off times it.
+$(FLOW_BUILD)/shift.hash: $(FLOW_BUILD)/cts.hash FORCE
+	$(call hash_stamp,$< flow/shift_hold.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc)
+
+$(FLOW_BUILD)/4_shift.odb: $(FLOW_BUILD)/shift.hash | $(FLOW_BUILD)/4_cts.odb
+	$(STAGE_ENV) FLOW_CORNERS=fast SHIFT_INPUT=4_cts $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_BUILD)/shift.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ENV) FLOW_CORNERS=slow SHIFT_INPUT=4_shift $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee -a $(FLOW_BUILD)/shift.log; exit $${PIPESTATUS[0]}
+
+# GLOBAL ROUTE AND REPAIR
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/shift.hash FORCE
+	$(call hash_stamp,$< flow/global_route.tcl flow/backend.tcl $(COMMON_TCL))
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/global_route.hash | $(FLOW_BUILD)/4_shift.odb
+	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/global_route.log; exit $${PIPESTATUS[0]}
+
+# DETAILED ROUTE
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route.hash FORCE
 	$(call hash_stamp,$< flow/route.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/5_1_global_route.odb
 	$(STAGE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/route.log; exit $${PIPESTATUS[0]}
 
 # TIMING ECO ON THE ROUTED DATABASE
-# The functional ECO repairs slew, setup and hold with the func constraints, then the shift ECO
-# repairs hold with the shift constraints. Each reroutes only the nets that it touched. They
-# are off by default (ECO_REPAIR=0), which rebuilds the recorded first pass; ECO_REPAIR=1 runs
-# them.
-ECO_REPAIR ?= 0
+# The functional ECO repairs slew, setup and hold with the func constraints at both corners.
+# The shift ECO then repairs hold with the shift constraints, one session a corner. Each
+# reroutes only the nets that it touched, and passes the database through when nothing fails.
+# ECO_REPAIR=0 passes it through unrepaired.
+ECO_REPAIR ?= 1
+ECO_ENV = $(STAGE_ENV) ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS)
+ECO_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
 	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/5_route.odb
-	$(STAGE_ENV) ECO_MODE=func ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
-	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco $(ECO_OPENROAD) 2>&1 | tee $(FLOW_BUILD)/eco.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_BUILD)/eco_shift.hash: $(FLOW_BUILD)/eco.hash FORCE
 	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/eco_shift.hash | $(FLOW_BUILD)/5_eco.odb
-	$(STAGE_ENV) ECO_MODE=shift ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_splash -exit -threads $(ROUTE_THREADS) \
-	  flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_MODE=shift FLOW_CORNERS=fast ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	  | tee $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_MODE=shift FLOW_CORNERS=slow ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	  | tee -a $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
 
 # FILL AND FINAL DATABASE
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco_shift.hash FORCE
@@ -76,34 +96,14 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt f
 	  -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef -r flow/check_gds.py 2>&1 | tee -a $(FLOW_BUILD)/gds.log; exit $${PIPESTATUS[0]}
 	mv $(FLOW_BUILD)/6_final_unchecked.gds $@
 
-# HAND-OFF VIEWS
-# Each corner is written in a session of its own, from constraints without set_driving_cell:
-# with both corners loaded the fast view takes the slow clock-to-output, and a driving cell
-# would be counted into every arc.
-VIEWS := $(FLOW_BUILD)/views
-VIEW_ENV = $(STAGE_ENV) VIEW_DIR=$(VIEWS)
-
-$(VIEWS)/%_views.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	echo "# Generated by flow/backend.mk from $< without set_driving_cell, for the hand-off views." > $@
-	grep -v '^set_driving_cell' $< >> $@
-
-$(VIEWS)/cotopaxi_jm_slow.lib: $(FLOW_BUILD)/6_final.gds $(VIEWS)/cotopaxi_jm_func_views.sdc flow/views.tcl
-	$(VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/slow_func.log; exit $${PIPESTATUS[0]}
-
-$(VIEWS)/cotopaxi_jm_fast.lib: $(FLOW_BUILD)/6_final.odb $(VIEWS)/cotopaxi_jm_func_views.sdc flow/views.tcl
-	$(VIEW_ENV) VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/fast_func.log; exit $${PIPESTATUS[0]}
-
-$(VIEWS)/cotopaxi_jm_shift.sdc: $(FLOW_BUILD)/6_final.odb $(VIEWS)/cotopaxi_jm_shift_views.sdc flow/views.tcl
-	$(VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/slow_shift.log; exit $${PIPESTATUS[0]}
-
 stitch: $(FLOW_BUILD)/3_stitch.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+shift-hold: $(FLOW_BUILD)/4_shift.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco_shift.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
-views: $(VIEWS)/cotopaxi_jm_slow.lib $(VIEWS)/cotopaxi_jm_fast.lib $(VIEWS)/cotopaxi_jm_shift.sdc
 
 # Files written beside a stage's database.
 $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
