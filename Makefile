@@ -76,4 +76,4 @@ signoff: gds
 	$(MAKE) -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see above)"; fi; exit $$status
 
-own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest
+own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest check-views-selftest

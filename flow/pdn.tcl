@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 and M8 straps of one net lie on the same centre, half a pitch from the other net, so
 # that the V7 and V6 arrays stack. M7 is one track wide (12.5 ohm/um) and must not carry
 # current between them. The 1.1 um gap on M8 is the wide-metal spacing of 1.0 um plus margin.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.513
+# The offset keeps the lowest M8 strap 0.1 um inside the core, so the M7 straps run past it.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.9
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.9
 
 # M7 straps are one track wide and sit on the free tracks next to a reserved one (track index
 # 3k+1 and 3k+2), so the reservation stays whole. The offset runs from the core's west edge to
@@ -36,25 +37,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # A fakeregfile draws about 12 mA through 44 M4 stripes a net, each fed at its middle. M5 at
-# 2.16 um and M7 at 2.304 um a net over every SRAM keep the M4 and M6 runs short. Each macro
-# has its own grid, because its M7 straps must fall on free tracks counted from its west edge.
-foreach macro [[ord::get_db_block] getInsts] {
-  if {[[$macro getMaster] getName] ni $sram_masters} continue
-  set grid sram_[$macro getId]
-  set macro_x [expr {[[$macro getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  # first free M7 track inside the macro
-  set first_track [expr {3 * ceil(($macro_x - 0.016) / 0.192) + 1}]
-  # pdngen matches -instances as a regular expression, and SRAM names hold brackets.
-  set pattern ^[regsub -all {\W} [$macro getName] {\\&}]$
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
-    -halo {2.0 2.0 2.0 2.0}
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
-  add_pdn_stripe -grid $grid -layer M7 -width 0.032 -spacing 0.032 -pitch 2.304 \
-    -offset [expr {0.016 + 0.064 * $first_track - $macro_x}]
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
-}
+# 2.16 um a net over every SRAM keeps the M4 runs short. The core's M6, M7 and M8 straps pass
+# over the macros. M7 straps of a macro grid of their own ended inside M8 straps, where the
+# V7 arrays broke the deck's two-sided M7 enclosure.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen
+# Trimming cuts each strap back to its last via, which leaves V7 and V8 arrays at strap ends
+# without the deck's enclosure, so the straps keep their full length.
+pdngen -skip_trim

@@ -1,9 +1,12 @@
 set bit_limit 600.0
+set data_limit 500.0
 set spread_limit 250.0
-# The self-test may tighten the bit limit to see the check fail; it can never be loosened.
+# The self-test may tighten the bit limits to see the check fail; they can never be loosened.
 if {[info exists ::env(GRAY_BUS_BIT_LIMIT)]} {
   set bit_limit [expr {min($bit_limit, double($::env(GRAY_BUS_BIT_LIMIT)))}]
+  set data_limit [expr {min($data_limit, double($::env(GRAY_BUS_BIT_LIMIT)))}]
 }
+set corners {slow fast}
 set failures {}
 proc fail {message} { lappend ::failures $message }
 proc stop {message} {
@@ -32,7 +35,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {![file exists $::env(CHECK_SPEF)]} {
     stop "SPEF $::env(CHECK_SPEF) does not exist"
   }
-  read_spef -corner slow $::env(CHECK_SPEF)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
   set parasitics "extracted ($::env(CHECK_SPEF))"
 } else {
   estimate_parasitics -placement
@@ -59,12 +64,12 @@ proc capture_clocks {capture} {
   return [lsort -unique $clocks]
 }
 
-# Worst path from the launch clock pins to the capture pin at the slow corner, read from the
+# Worst path from the launch clock pins to the capture pin at one corner, read from the
 # expanded report as the data arrival less the clock arrival at the launch pin, so the clock
 # trees take no part whether or not the constraint ignores their latency.
-proc data_delay {launches capture} {
+proc data_delay {launches capture corner} {
   utl::redirectStringBegin
-  report_checks -from $launches -to $capture -path_delay max -corner slow -format full_clock_expanded -digits 3
+  report_checks -from $launches -to $capture -path_delay max -corner $corner -format full_clock_expanded -digits 3
   set text [utl::redirectStringEnd]
   set names [lmap pin $launches {get_full_name $pin}]
   set launch ""
@@ -99,9 +104,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 puts "Gray pointer and buffer read data crossings"
 puts "database: $::env(CHECK_ODB)"
 puts "parasitics: $parasitics"
-puts "corner: slow (SS); delay from the launch flop's clock pin to the capture flop's D pin"
+puts "corners: slow (SS) and fast (FF); delay from the launch flop's clock pin to the capture flop's D pin"
 puts ""
-puts [format "%-4s %-6s %-4s %-44s %-44s %8s" lane bus bit launch capture "ps"]
+puts [format "%-4s %-6s %-4s %-44s %-44s %8s %8s" lane bus bit launch capture "SS ps" "FF ps"]
 set summary {}
 foreach {lane bus pattern from_clock to_clock launch_pattern bits launches_per_bit} $buses {
   set captures [get_pins -quiet $pattern]
@@ -117,7 +122,8 @@ foreach {lane bus pattern from_clock to_clock launch_pattern bits launches_per_b
     }
     lappend indexed [list $bit $capture]
   }
-  set delays {}
+  set delays {slow {} fast {}}
+  set limit [expr {$bus eq "data" ? $data_limit : $bit_limit}]
   foreach item [lsort -integer -index 0 $indexed] {
     lassign $item bit capture
     set capture_name [get_full_name $capture]
@@ -134,36 +140,45 @@ foreach {lane bus pattern from_clock to_clock launch_pattern bits launches_per_b
         fail "lane $lane $bus bit $bit: launch flop [get_full_name $launch] is not $launch_pattern"
       }
     }
-    set measured [data_delay $launches $capture]
-    if {![llength $measured]} {
-      fail "lane $lane $bus bit $bit: no timed path to $capture_name"
-      continue
+    set row {}
+    foreach corner $corners {
+      set measured [data_delay $launches $capture $corner]
+      if {![llength $measured]} {
+        fail "lane $lane $bus bit $bit: no timed path to $capture_name at $corner"
+        break
+      }
+      lassign $measured delay launch_name
+      dict lappend delays $corner $delay
+      lappend row $delay
+      if {$delay >= $limit} {
+        fail [format "lane %d %s bit %d: %.1f ps at %s is not under %.0f ps" $lane $bus $bit $delay $corner $limit]
+      }
     }
-    lassign $measured delay launch_name
-    lappend delays $delay
-    puts [format "%-4d %-6s %-4d %-44s %-44s %8.1f" $lane $bus $bit $launch_name [file dirname $capture_name] $delay]
-    if {$delay >= $bit_limit} {
-      fail [format "lane %d %s bit %d: %.1f ps is not under %.0f ps" $lane $bus $bit $delay $bit_limit]
+    if {[llength $row] == [llength $corners]} {
+      puts [format "%-4d %-6s %-4d %-44s %-44s %8.1f %8.1f" $lane $bus $bit $launch_name [file dirname $capture_name] {*}$row]
     }
   }
-  if {[llength $delays]} {
-    set low [tcl::mathfunc::min {*}$delays]
-    set high [tcl::mathfunc::max {*}$delays]
-    lappend summary [list $lane $bus [llength $delays] $low $high [expr {$high - $low}]]
+  foreach corner $corners {
+    set values [dict get $delays $corner]
+    if {![llength $values]} continue
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend summary [list $lane $bus $corner [llength $values] $low $high [expr {$high - $low}] $limit]
     if {$high - $low >= $spread_limit} {
-      fail [format "lane %d %s bus: spread %.1f ps is not under %.0f ps" $lane $bus [expr {$high - $low}] $spread_limit]
+      fail [format "lane %d %s bus: spread %.1f ps at %s is not under %.0f ps" $lane $bus [expr {$high - $low}] $corner $spread_limit]
     }
   }
 }
 
 # SUMMARY
 puts ""
-puts [format "%-4s %-6s %5s %9s %9s %10s" lane bus bits "min ps" "max ps" "spread ps"]
+puts [format "%-4s %-6s %-6s %5s %9s %9s %10s %9s" lane bus corner bits "min ps" "max ps" "spread ps" "limit ps"]
 foreach row $summary {
-  lassign $row lane bus count low high spread
-  puts [format "%-4d %-6s %5d %9.1f %9.1f %10.1f" $lane $bus $count $low $high $spread]
+  lassign $row lane bus corner count low high spread limit
+  puts [format "%-4d %-6s %-6s %5d %9.1f %9.1f %10.1f %9.0f" $lane $bus $corner $count $low $high $spread $limit]
 }
-puts [format "limits: every bit under %.0f ps, spread under %.0f ps per bus" $bit_limit $spread_limit]
+puts [format "limits: every pointer bit under %.0f ps, every read data bit under %.0f ps, spread under %.0f ps per bus" \
+  $bit_limit $data_limit $spread_limit]
 
 # VERDICT
 puts ""

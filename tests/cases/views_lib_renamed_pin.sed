@@ -1,0 +1,1 @@
+s/pin("snap_strobe")/pin("snap_strobe_spare")/

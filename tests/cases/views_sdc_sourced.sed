@@ -1,0 +1,2 @@
+/^set_propagated_clock/i\
+source /opt/signoff/sdc.tcl
