@@ -172,8 +172,11 @@ for {set attempt 1} {1} {incr attempt} {
     error "the $mode ECO's detailed route stopped: $message"
   }
   foreach {match pin} $pins {
-    set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "DRT-1231 names $pin, whose instance $inst_name is not in the database"
     }
