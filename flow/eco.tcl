@@ -116,38 +116,37 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Nets of new, resized or moved cells lose their wires, so that the router completes them.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "$mode ECO: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
-global_connect
-
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin that has lost its access point next to a new
-# cell, on a net that the repair did not touch. The wires of every net on that cell and on its
-# neighbours are then removed as well and the route is run again.
-proc strip_around {inst} {
+# A new or moved cell can take the access point of a neighbour's pin, and the router then
+# stopped with DRT-1231 on a net that the repair had not touched. So the nets of every cell
+# within 2 um of a new, resized or moved cell lose their wires as well.
+proc strip_near {insts} {
   set block [ord::get_db_block]
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set x [expr {[lindex $area 0] / $bin - 1}]} {$x <= [lindex $area 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $area 1] / $bin - 1}]} {$y <= [lindex $area 3] / $bin} {incr y} {
+        dict lappend bins $x,$y $area
+      }
+    }
+  }
   set stripped 0
   foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    set box [$other getBBox]
+    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+    if {![dict exists $bins $key]} continue
+    set near 0
+    foreach area [dict get $bins $key] {
+      lassign $area x_min y_min x_max y_max
+      if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -160,6 +159,22 @@ proc strip_around {inst} {
   }
   return $stripped
 }
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $inst
+  }
+}
+set stripped [strip_near $moved]
+puts "$mode ECO: [llength $changed] new or resized cells, $stripped nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+# Should the router still stop with DRT-1231, the nets around the cell that it names lose
+# their wires too and the route is run again.
 
 set_thread_count $threads
 for {set attempt 1} {1} {incr attempt} {
@@ -180,7 +195,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       error "DRT-1231 names $pin, whose instance $inst_name is not in the database"
     }
-    puts "DRT-1231 on $pin: [strip_around $inst] nets around $inst_name lose their wires"
+    puts "DRT-1231 on $pin: [strip_near [list $inst]] nets around $inst_name lose their wires"
   }
   global_route -start_incremental
   global_route -end_incremental
