@@ -217,3 +217,47 @@ Not checked
   passes.
 - The SRAM power rests on typical-only models and on the per-macro figures of the
   specification, as in the first run.
+
+Deck check of the chosen grid, and the grid that went into the layout
+======================================================================
+
+The chosen grid was streamed to GDS from its floorplan database (cells, macros and grid, no
+signal wires) and sign-off's drc check run on it alone (``--only drc``). The deck found two
+rules that stock blocks do not break:
+
+.. code-block:: text
+
+   fail rule/M8.L.1: 3 of 'Minimum feature length of M8 : 40nm' at (262.82, 91.49) ...
+   fail rule/V7.M7.EN.1: 120 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+     at (61.39, 129.27), (68.05, 131.97), (65.81, 129.27) and 117 more
+
+Both come from pdngen's trimming, which cuts each strap back to its last via. A trimmed
+M7 strap then ends at the edge of an M8 strap, and the last cut of the V7 array has only
+4 nm of M7 beyond it; with M8 straps now every 5.4 um a net, such ends are common. The M8
+stub is a via's enclosure left past the end of a trimmed M8 strap. Three changes went into
+``flow/pdn.tcl``:
+
+- ``pdngen -skip_trim``, so every strap runs the full length of its grid.
+- No M7 in the SRAM grids. Their M7 straps ended at the macro halo, inside M8 straps. The
+  core's M7 straps now cross the macros.
+- M6 and M8 offset 0.9 um in place of 0.513 um, so the lowest M8 strap lies 0.1 um inside
+  the core and the M7 straps run past it.
+
+With these, the same floorplan check found none of either rule (``drcgrid2``, ``--only
+drc``: only its cell comparison failed, which a floorplan database without the netlist's
+placement cannot pass). The same grid rebuilt on the first layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Chosen (signoff_4)
+     - 1.36 %, 9.5 mV
+     - 1.29 %, 9.0 mV
+   * - Untrimmed, no SRAM M7, offset 0.9 um (irtrial2, ``--only power,ir``)
+     - 1.42 %, 9.9 mV
+     - 1.35 %, 9.5 mV
+
+That second grid is the one in the layout.
