@@ -91,3 +91,39 @@ parasitics with ideal clocks.
      - 0
      - 0 judged
      - 75,512 cells placed
+   * - `cts_insertion <cts_insertion.rst>`_
+     - a975d31
+     - clock tree trial on the first layout's stitched database, judged at global route
+     - +42.4 (clk_core, clock tree)
+     - 0
+     - +4.5 (FF)
+     - not routed
+     - not routed
+     - 
+   * - `shift_hold <shift_hold.rst>`_
+     - a975d31
+     - shift-hold stage trial on the first layout's clock-tree database
+     - 
+     - 
+     - -84.4 to +15.0 (shift FF)
+     - not routed
+     - not routed
+     - +0.5% (1,060 buffers)
+   * - `ir_grid <ir_grid.rst>`_
+     - a975d31
+     - power grid rebuilt on the first layout; IR 1.42% VDD, 1.35% VSS; deck clean on the grid
+     - 
+     - 
+     - 
+     - 
+     - 0 judged (grid alone)
+     - 
+   * - `views_read_back <views_read_back.rst>`_
+     - a975d31
+     - hand-off views of the first layout, each read back
+     - -37.9 (func SS, OpenSTA on the views)
+     - 
+     - -2.8 (func FF)
+     - 
+     - 
+     - 
