@@ -125,7 +125,7 @@ handoff-docs: $(VIEWS)/gray_bus_report.rst $(VIEWS)/pins.rst
 # Each read-back check is run once on a bad copy of a view and must fail with its FAIL line.
 #   lef       an M7 obstruction over the first two reserved tracks
 #   liberty   one pin renamed, so a netlist port has no pin
-#   sdc       the sign-off helper sourced again
+#   sdc       the sign-off's clock-arrival script sourced again
 #   record    a log with a warning that no explanation covers
 VIEW_SELFTEST := $(BUILD)/selftest/views
 define view_expect_fail

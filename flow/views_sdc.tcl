@@ -56,7 +56,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
 if {![llength $notes]} {
   error "$source_sdc calls no at_mean_arrival"
 }
-# The sign-off helper also propagates every clock once the tree is built. The copy says so itself.
+# The sign-off's clock-arrival script also propagates every clock once the tree is built. The copy says so itself.
 set propagate "# The clock trees are built, so every clock is propagated.\nset_propagated_clock \[all_clocks\]\n"
 if {![string match "*\nsource /opt/signoff/sdc.tcl\n*" $text]} {
   error "$source_sdc does not source /opt/signoff/sdc.tcl on a line of its own"

@@ -44,7 +44,7 @@ What was read
        clocks
    * - ``cotopaxi_jm_func.sdc``
      - OpenSTA with ``cotopaxi_jm.v``, ``cotopaxi_jm.spef`` and the cell views of SS, TT and FF
-     - no trace of the sign-off helper; every ``check_setup`` finding; worst slacks and the
+     - no trace of the sign-off's clock-arrival script; every ``check_setup`` finding; worst slacks and the
        slack between clk_core and clk_cfg
      - pass
    * - ``cotopaxi_jm_shift.sdc``
@@ -64,7 +64,7 @@ Timing of the standalone constraints
 ====================================
 
 The hand-off SDCs name the reference register of each port budget instead of sourcing the
-sign-off's helper. Read in plain OpenSTA, the func copy gives the sign-off's slacks:
+sign-off's clock-arrival script. Read in plain OpenSTA, the func copy gives the sign-off's slacks:
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,6 @@ Not checked
   by geometry alone.
 - The Liberty views were not compared arc by arc with flat timing of the netlist.
 - ``make check-views-selftest`` ran each read-back check on a bad copy of its view (an M7
-  obstruction over reserved tracks 0 and 1, a renamed Liberty pin, the sign-off helper
+  obstruction over reserved tracks 0 and 1, a renamed Liberty pin, the sign-off's clock-arrival script
   sourced again in the SDC, and a log with an unknown warning), and each failed with its
   FAIL line.

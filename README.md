@@ -78,29 +78,37 @@ Tools needed: the `signoff` command, Verilator 5, Icarus Verilog 12 or later, Yo
 `read_slang`, OpenROAD, OpenSTA, KLayout and OpenROAD-flow-scripts (`$FLOW_HOME`) with its
 asap7 platform, Python 3 with NumPy, and Xvfb for the layout pictures.
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs the reference model's
-tests, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`,
-the flow through placement and scan stitching (which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan
-and scan check, and `signoff run --early` on the stitched database, since the functional
-constraints bound the stitched scan ports.
+The test command is `make ci` (CI runs it through `.ci/run`). It runs two branches side by
+side: the reference model's tests, the four-state reset check and `signoff run --only
+lock,design,bench,mutants,coverage` in one, and in the other the flow through placement and
+scan stitching (which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply) with the floorplan and scan check.
+`signoff run --early` on the stitched database follows, since the functional constraints
+bound the stitched scan ports.
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS and the hand-off
-views, runs `signoff run` in full, and then the project's own checks (`make own-checks`):
-the model tests, the four-state run, the Gray-bus report and the clock report on the
-extracted final database, the SLVT share, the scan shift simulation, the floorplan and scan
-check, and `make check-selftest`, which runs each own check once on a bad input and
-requires it to fail. The stages are stamped by the content of their inputs, so a stage
-reruns only when a script, the RTL or the functional constraints change. Stages up to the
-clock tree run on 2 threads and routing on 12 (`ROUTE_THREADS`), whatever `THREADS` is.
-The two ECO stages on the routed database are off by default (`ECO_REPAIR=0`), which
-rebuilds the recorded first pass; `ECO_REPAIR=1` runs their repairs.
+`make signoff` rebuilds every stage from a clean checkout to the GDS, writes the hand-off
+views and reads each one back, runs `signoff run` in full with `--record`, and then the
+project's own checks (`make own-checks`): the model tests, the four-state run, the
+Gray-bus report and the clock report on the extracted final database, the SLVT share, the
+scan shift simulation, the floorplan and scan check, `make check-selftest`, which runs
+each own check once on a bad input and requires it to fail, and `make
+check-views-selftest`, which does the same for the views' read-back checks.
+
+The stages after synthesis are floorplan and grid, scan swap, placement, scan stitching,
+clock trees, shift-mode hold (one session a corner), global route with repair, detailed
+route, the functional ECO, the shift ECO (one session a corner), fill and final. Each ECO
+passes the routed database through when nothing fails. The stages are stamped by the
+content of their inputs, so a stage reruns only when a script, the RTL or the functional
+constraints change. Stages up to global route run on 2 threads and detailed routing and
+the ECOs on 12 (`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes both ECOs
+through unrepaired.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
-`make route`, `make eco`, `make final`, `make gds`, `make views`, `make gray-bus`,
-`make clock-report`, `make vt-share`, `make scan-shift`, `make check-floorplan`. Build
-outputs go to `build/`.
+`make shift-hold`, `make global-route`, `make route`, `make eco`, `make final`, `make gds`,
+`make views`, `make handoff-docs` (copies the generated Gray-bus report and pin table into
+`doc/`), `make gray-bus`, `make clock-report`, `make vt-share`, `make scan-shift`, `make
+check-floorplan`. Build outputs go to `build/`.
 
 ## Closed and open
 
