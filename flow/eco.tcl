@@ -116,89 +116,53 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Nets of new, resized or moved cells lose their wires, so that the router completes them.
-# A new or moved cell can take the access point of a neighbour's pin, and the router then
-# stopped with DRT-1231 on a net that the repair had not touched. So the nets of every cell
-# within 2 um of a new, resized or moved cell lose their wires as well.
-proc strip_near {insts} {
-  set block [ord::get_db_block]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    for {set x [expr {[lindex $area 0] / $bin - 1}]} {$x <= [lindex $area 2] / $bin} {incr x} {
-      for {set y [expr {[lindex $area 1] / $bin - 1}]} {$y <= [lindex $area 3] / $bin} {incr y} {
-        dict lappend bins $x,$y $area
-      }
-    }
-  }
-  set stripped 0
-  foreach other [$block getInsts] {
-    set box [$other getBBox]
-    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
-    if {![dict exists $bins $key]} continue
-    set near 0
-    foreach area [dict get $bins $key] {
-      lassign $area x_min y_min x_max y_max
-      if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stripped
-      }
-    }
-  }
-  return $stripped
-}
-
-set moved {}
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $inst
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
-set stripped [strip_near $moved]
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set stripped [dict size $touched]
 puts "$mode ECO: [llength $changed] new or resized cells, $stripped nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
-# Should the router still stop with DRT-1231, the nets around the cell that it names lose
-# their wires too and the route is run again.
-
+# On the first layout the router stopped with DRT-1231 on u_deskew/s3_code_step[0][3]/D in
+# its second pass, with no new or moved cell within 3 um of that flop, and again after the
+# nets of every cell within 2 um of a changed one had lost their wires. Should it stop so,
+# every signal and clock net loses its wires and the whole block is routed again from new
+# global routes, as the routing stage does.
 set_thread_count $threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_log\n$message"]
-  if {![llength $pins] || $attempt >= 3} {
+  if {![regexp {DRT-1231} "$route_log\n$message"] || $attempt >= 2} {
     error "the $mode ECO's detailed route stopped: $message"
   }
-  foreach {match pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose instance $inst_name is not in the database"
-    }
-    puts "DRT-1231 on $pin: [strip_near [list $inst]] nets around $inst_name lose their wires"
-  }
+  set stripped 0
   global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
   global_route -end_incremental
+  puts "DRT-1231: the wires of all $stripped routed nets are removed and the block is routed again"
 }
 set violations [detailed_route_num_drvs]
 write_db $flow_build/$output.odb
