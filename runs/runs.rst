@@ -127,3 +127,12 @@ parasitics with ideal clocks.
      - 
      - 
      - 
+   * - `eco_drt1231 <eco_drt1231.rst>`_
+     - a975d31
+     - functional ECO on the first layout's routed database; its route stopped on DRT-1231 twice
+     - -37.9 (before the ECO)
+     - 
+     - -2.8 (FF, before)
+     - 
+     - 492 after the second pass
+     - 65 cells changed
