@@ -7,9 +7,9 @@ The lane ports face the quad on the south edge and the control port faces the ma
 side on the north edge. Ports, registers and the port timing budgets are in the interface
 document and the specification.
 
-The figures below come from the first layout of the frozen RTL (build2, RTL a975d31, full
-sign-off run of runs/signoff_first.rst, views and read-back of runs/views_read_back.rst).
-They will change with the final layout. Each one stands once in the table of
+The figures below come from the closure layout of the frozen RTL (RTL a975d31), built by
+``make signoff`` on a clean checkout at commit 9cb0172 (runs/signoff_closure.rst), with the
+views and read-back of runs/views_read_back.rst. Each one stands once in the table of
 `Figures to update`_, with the run that made it, and the text refers to that table.
 
 
@@ -95,7 +95,7 @@ Clock pins
    * - clk_core
      - north
      - chip PLL, 1.125 GHz
-     - insertion 350 ps or less (over on build2, see `Figures to update`_)
+     - insertion 350 ps or less (see `Figures to update`_)
    * - clk_cfg
      - north
      - the same PLL divided by 2, 562.5 MHz
@@ -113,20 +113,20 @@ clk_core and clk_cfg are timed against each other inside the block with no offse
 between the two pins. Skew that the chip adds between the two pins comes straight off
 the slack of the paths between the two clocks, so it must fit the worst of those slacks
 (setup and hold, both directions, every corner) that the hand-off read-back reports. On
-build2 that is the hold slack at FF: clk_cfg may arrive at most 18.1 ps after clk_core and
-at most 20.2 ps before it (`Figures to update`_).
+the closure layout that is the hold slack at FF: clk_cfg may arrive at most 49.6 ps after
+clk_core and at most 26.3 ps before it (`Figures to update`_).
 
 Each lane's data pins are budgeted against its rclk at the pin (570 ps late and 300 ps
 early against the 1,140 ps period), so the lane pins and their rclk pin must be routed
 together from the quad with matched delay. The AXI, strobe and alarm budgets count from
 the mean clock arrival at the block's registers. The hand-off SDC names the register that
 the sign-off picks for that mean at all three corners, within 0.1 ps of the mean for
-clk_core and clk_cfg on build2.
+clk_core and clk_cfg on the closure layout.
 
 The Liberty views carry each clock's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs from an ideal edge at the pin. The sign-off's own figures are
 higher by the delay of the BUFx4 driver that its constraints put on every port (about 57 ps
-for clk_core at SS on build2), which the chip replaces by its own clock driver.
+for clk_core at SS on the first layout), which the chip replaces by its own clock driver.
 
 
 Reset sequencing
@@ -189,28 +189,27 @@ shift order that a pattern generator needs.
 Note that OpenSTA disables the clock gates' CLK to GCLK arcs while case analysis holds
 their test enable at 1, although the gates are then open. Read in OpenSTA, the shift SDC
 therefore leaves the registers and SRAM macros behind the clock gates unclocked (10,123
-endpoints on build2), and its shift slacks cover only the rest. The sign-off's shift timing
-clocks them (shift hold -42.7 ps at FF on build2, pending), and the hand-off SDC takes its
-tester reference register from that tree.
+endpoints), and its shift slacks cover only the rest. The sign-off's shift timing clocks
+them (shift hold -47.5 ps at FF on five or six scan inputs, pending), and the hand-off SDC
+takes its tester reference register from that tree.
 
 
 Power
 =====
 
 M8 and M9 carry power only. VDD and VSS are block pins on the M9 straps, 1.6 um wide and
-running the height of the core (y 1.071 to 132.039 um). VDD straps start at x = 6.56 um
-and VSS straps at x = 3.36 um, each set at a 21.6 um pitch, 12 VDD and 13 VSS straps. The
-chip grid connects to them from above.
+running the height of the core (y 1.071 to 132.039 um). VSS straps start at x = 2.36 um
+and VDD straps at x = 7.76 um, each set at a 10.8 um pitch, 25 VSS and 24 VDD straps, so
+that a strap of each net lies within 7.1 um of both core edges. The chip grid connects to
+them from above.
 
 The block's static IR-drop budget is 3 % per rail (21 mV at 0.7 V), measured from its M9
 pins, and the drop in the chip grid up to those pins adds to it. The chip's share is
-therefore 3 % less the block's own drop. On build2 the block alone is over the budget
-on both rails, so it leaves the chip no share until the final layout brings its drop
-down (see `Figures to update`_ and ``signoff/pending``).
+therefore 3 % less the block's own drop (see `Figures to update`_).
 
 The measured power and its split are in `Figures to update`_. The SRAM figure rests on the
-macros' Liberty views and the specification's per-macro figures, and is far above the
-plan's 43 mW. The difference has not been traced yet.
+macros' Liberty views at the workload's activity plus the specification's per-macro
+figures, which is why it is far above the plan's 43 mW, and it is an estimate.
 
 
 What rests on estimates
@@ -219,7 +218,7 @@ What rests on estimates
 - The SRAM macros (fakeram_256x64, fakeram7_256x32, fakeregfile_128x64) have typical-only
   Liberty views. Every corner times them from those views with a 10 % derate, so the SS
   and FF Liberty views of the block are marked ``ESTIMATE`` in their library comment. No
-  port arc passes through an SRAM on build2 (the views name any that does), but the
+  port arc passes through an SRAM (the views name any that does), but the
   macros' pin capacitance loads the block's clock trees in every view.
 - The SRAM macros have LEF views only. The GDS holds each of them as an empty cell named
   after its LEF master, so a chip DRC or LVS run sees no SRAM layout inside the block.
@@ -276,60 +275,54 @@ Liberty views model only the port timing.
 Figures to update
 =================
 
-Each figure is from build2 (first layout, RTL a975d31) and will be replaced by the final
-build's.
+Each figure is from the closure layout (``make signoff`` on a clean checkout, commit
+9cb0172).
 
 .. list-table::
    :header-rows: 1
    :widths: 38 32 30
 
    * - Figure
-     - build2
+     - Closure layout
      - Run
    * - Setup slack, func, SS
-     - -37.9 ps, one endpoint
-     - full ``signoff run`` (runs/signoff_first.rst)
+     - -53.3 ps, one endpoint (snap_strobe, pending)
+     - full ``signoff run`` of ``make signoff`` (runs/signoff_closure.rst)
    * - Hold slack, func, FF
-     - -2.8 ps, one endpoint
-     - same
+     - +7.2 ps
+     - SDC read-back of ``make views`` (runs/views_read_back.rst)
    * - Hold slack, shift, SS / TT / FF
-     - -39.4 / -42.1 / -42.7 ps
-     - same
+     - -34.6 / -39.4 / -47.5 ps (pending)
+     - ``signoff run --release`` on the same build
    * - Hold slack between clk_core and clk_cfg, worst of three corners
-     - 18.1 ps (clk_core to clk_cfg, FF), 20.2 ps (clk_cfg to clk_core, FF)
+     - 49.6 ps (clk_core to clk_cfg, FF), 26.3 ps (clk_cfg to clk_core, FF)
      - SDC read-back of ``make views`` (runs/views_read_back.rst)
    * - Setup slack between clk_core and clk_cfg, worst of three corners
-     - 293.0 ps (clk_cfg to clk_core, SS)
+     - 185.2 ps (both directions, SS)
      - same
    * - Insertion at SS, clk_core / clk_cfg (latest register)
-     - 363.6 / 361.7 ps (limit 350)
-     - ``scripts/clock_report.tcl`` on the extracted final database
+     - CLKINS
+     - ``make clock-report`` on the extracted final database
    * - Mean register arrival at SS / TT / FF, clk_core
-     - 309.5 / 229.7 / 186.7 ps
+     - 282.0 / 218.8 / 186.0 ps
      - ``flow/views_sdc.tcl``, ``make views``
    * - Mean register arrival at SS / TT / FF, clk_cfg
-     - 337.2 / 246.9 / 195.3 ps
+     - 279.6 / 205.8 / 164.7 ps
      - same
-   * - Insertion in the Liberty views, clk_core, SS / TT / FF (min to max)
-     - 217.5-305.9 / 168.6-245.7 / 141.5-211.6 ps
+   * - Insertion in the Liberty views, every clock and corner
+     - the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each view
      - ``flow/views.tcl``, ``make views``
-   * - Insertion in the Liberty views, clk_cfg, SS / TT / FF (min to max)
-     - 292.9-328.3 / 217.1-247.7 / 173.6-201.2 ps
-     - same
-   * - Insertion in the Liberty views, rclk0, SS / TT / FF (min to max)
-     - 80.9-107.4 / 63.0-86.4 / 53.2-75.5 ps
-     - same
    * - Mean register arrival at SS / TT / FF, scan_clk (shift)
-     - 254.9 / 188.6 / 153.0 ps
+     - 233.3 / 179.5 / 151.7 ps
      - ``flow/views_sdc.tcl``, ``make views``
    * - Static IR drop, VDD
-     - 4.41 % (30.8 mV) at u_hist4/u_ram1
-     - full ``signoff run``
+     - 1.48 % (10.3 mV)
+     - ``signoff run --release`` on the same build
    * - Static IR drop, VSS
-     - 5.35 % (37.4 mV) at u_hist4/u_ram1
+     - 1.43 % (10.0 mV)
      - same
    * - Chip's share of the 3 % budget
-     - none (the block alone is 1.41 and 2.35 points over)
+     - 1.52 % on VDD, 1.57 % on VSS
      - from the two rows above
    * - Power at TT, workload
      - 131.4 mW
@@ -347,10 +340,10 @@ build's.
      - 5.0 mW
      - same
    * - Gray pointer bits, worst at SS; widest spread
-     - 144.9 ps; 50.7 ps
+     - 108.0 ps; 12.2 ps
      - ``make views`` (doc/gray_bus_report.rst)
    * - Buffer read data, worst at SS
-     - 303.0 ps (bound 500)
+     - 299.3 ps (bound 500)
      - same
 
 

@@ -136,3 +136,12 @@ parasitics with ideal clocks.
      - 
      - 492 after the second pass
      - 65 cells changed
+   * - `signoff_closure <signoff_closure.rst>`_
+     - a975d31
+     - clean ``make signoff``: routed, both ECOs, fill, GDS, views, full sign-off and own checks
+     - -53.3 (func SS, snap_strobe)
+     - -53.3
+     - +7.2 (func FF), -47.5 (shift FF)
+     - 0
+     - 0 (router)
+     - 77,959 cells after route, 59% utilization
