@@ -301,7 +301,7 @@ Each figure is from the closure layout (``make signoff`` on a clean checkout, co
      - 185.2 ps (both directions, SS)
      - same
    * - Insertion at SS, clk_core / clk_cfg (latest register)
-     - CLKINS
+     - 321.8 / 309.7 ps (limit 350)
      - ``make clock-report`` on the extracted final database
    * - Mean register arrival at SS / TT / FF, clk_core
      - 282.0 / 218.8 / 186.0 ps

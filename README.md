@@ -15,32 +15,54 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 ## Targets and measured results
 
 The sign-off command is `signoff` (installed on the build machine); only its
-`SIGNOFF PASS` counts as signed off. The design is **not signed off**. The frozen RTL has
-been taken to a routed database with no router violation and streamed to GDS, the
-hand-off views build, and the full `signoff run` has been made on it
-(runs/signoff_first.rst). Its misses stand in `signoff/pending`. Each figure names the run
-that made it (see runs/runs.rst).
+`SIGNOFF PASS` counts as signed off. The design is **not signed off**: the closure layout,
+built by `make signoff` on a clean checkout (runs/signoff_closure.rst), misses functional
+setup on one input and shift-mode hold on five or six scan inputs. Both stand in
+`signoff/pending` with their cause, and the full run ends `SIGNOFF OPEN cotopaxi_jm (not
+signed off): 26 passed; open: slack`. Every other check passes. Figures below
+come from that run unless another is named (the build of commit 9cb0172, whose flow
+scripts are those of dc88565).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Testbench: every run passes on the RTL | 11 of 11 runs pass | full `signoff run`, RTL a975d31 |
+| Testbench: every run passes on the RTL | 11 of 11 runs pass | full `signoff run` of `make signoff` |
 | Transform under 3,000 core cycles (bench_fft_cycles <= 2,999) | 2,888 cycles | same |
-| Mutants: 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
+| Mutants: 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (96.7% and 90%) | same |
 | Coverage: 90% of lines and branches | 99.39% lines, 98.66% branches | same |
-| Bench on the synthesized and the final netlists, three random starts and all ones | 22 of 22 | same |
-| Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass; the RTL match rests on 20,000 random cycles for 80 of 34,448 points | same |
-| Setup and hold, every mode, SS and FF, extracted | func setup -37.9 ps (1 endpoint), func hold -2.8 ps at FF (1 endpoint), shift hold -43 ps (up to 56 endpoints); all else met | same, pending |
-| Slew, capacitance and fanout | 40 pins over the 320 ps slew limit (worst 411.5 ps) | same, pending |
-| Routing on M2 to M7 with no violation, every third M7 track free | router: 0 violations after 5 iterations; sign-off routing check passes; 473,946 um of wire, 430 um on M7; the M7 track blockages are in place | runs/layout_first_pass.rst, `make check-floorplan` |
-| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 28,017 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | full `signoff run` |
-| Static IR drop 3% per rail | VDD 4.41%, VSS 5.35% at the east histogram macro, over; pending | same |
-| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 71.6 ps; insertion 363.6 ps (clk_core) and 361.7 ps (clk_cfg) at SS, over; lane input flops 152 ps | `scripts/clock_report.tcl` on the extracted final database, pending |
-| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 144.9 ps, read data up to 303.0 ps, spread up to 81.0 ps (extracted) | `scripts/gray_bus.tcl` |
-| SLVT share at most 25% | 24.32% | `scripts/vt_share.tcl` on the final database |
-| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops; every chain shifts | `make scan-shift` on the final netlist |
+| Bench on the synthesized and the final netlists | 22 of 22 | same |
+| Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass | same |
+| Setup and hold, every mode, SS and FF, extracted | func setup -53.3 ps at SS on snap_strobe (1 endpoint); shift hold -34.6 / -39.4 / -47.5 ps at SS / TT / FF on 5 or 6 scan inputs; all else met (func hold +7.2 ps at FF) | same, pending |
+| Slew, capacitance and fanout | all met | same |
+| Clock-pin slew 60 ps at TT | met | same |
+| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 480,721 um of signal wire; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
+| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,718 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
+| Static IR drop 3% per rail | VDD 1.48% (10.3 mV), VSS 1.43% (10.0 mV) | same |
+| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 55.7 ps; insertion 321.8 ps (clk_core) and 309.7 ps (clk_cfg) at SS, rclk at most 141.4 ps; lane input flops at most 141.4 ps | `make clock-report` on the extracted final database |
+| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 108.0 ps, spread up to 12.2 ps; read data up to 299.3 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
+| SLVT share at most 25% | 23.66% of 77,984 cells | `make vt-share` |
+| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops (10,689 scan flops); the shift simulation on this build was not finished when this table was written | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
-| Starting utilization 53% in a 2:1 rectangle | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um | `make check-floorplan` |
-| About 50,000 placed instances (an estimate) | 75,512 placed cells and 20 macros at sign-off | full `signoff run` |
+| Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
+| Power (an estimate on typical-only SRAM models) | 131.8 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.3, combinational 5.3 | full `signoff run` |
+| About 50,000 placed instances (an estimate) | 77,984 placed cells and 20 macros | full `signoff run` |
+
+## Release 1.0
+
+Release 1.0 is the commit that names it in this section, built by the clean `make signoff`
+above. It is **not signed off**: `signoff run --release` on the same build gives
+SIGNOFF FAIL (26 checks pass; slack fails on the two items below, and record on the older runs/signoff.csv of the checkout, which the full run of `make signoff` then rewrote), in 35 minutes (runs/signoff_closure.rst). The open items are those of `signoff/pending`:
+
+- Functional setup, -53.3 ps at SS, snap_strobe to snap_strobe_q. The shift ECO's session
+  at the fast corner added a fourth hold buffer to that input and cannot see its 400 ps
+  functional budget.
+- Shift-mode hold, -34.6 to -47.5 ps on 5 or 6 scan_in paths into chains whose first flop
+  sits behind a clock gate. The flow times shift mode with scan_en held at 1, and OpenSTA
+  then leaves every register behind a clock gate unclocked (10,123 endpoints), so these
+  paths were never repaired.
+
+The hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, func and
+shift SDC) were built by `make views` from the final database and each was read back
+(runs/views_read_back.rst). doc/integration.rst and doc/gray_bus_report.rst go with them.
 
 ## RTL freeze
 
@@ -114,24 +136,25 @@ check-floorplan`. Build outputs go to `build/`.
 
 Closed: the specification, interface and review table; the reference model; the full RTL,
 frozen; the testbench with mutants and coverage above their bars; 21 scan chains of at
-most 640 flops; clock trees with the SRAM clock pins on the register tree; detailed routing
-with no router violation; the GDS and the hand-off views; the full sign-off run; the own
-checks, each seen to fail on a bad input.
+most 640 flops; the power grid, redesigned from the IR trace of the first layout
+(runs/ir_grid.rst); clock trees rebuilt at the cause of the insertion miss
+(runs/cts_insertion.rst); shift-mode hold repaired before routing, one session a corner
+(runs/shift_hold.rst); global-route repair with margins, so that the routed database
+needed only 21 cells of functional ECO; both ECO stages on by default in `make signoff`;
+the hand-off views with their read-back, the Gray-bus report and the integration notes;
+the own checks, each seen to fail on a bad input.
 
 Open, as listed in `signoff/pending`:
-- One functional setup endpoint (-37.9 ps), one fast hold endpoint (-2.8 ps) and 40 slew
-  pins after extraction. The functional ECO repairs them but its detailed route stopped on
-  an untouched pin without access point (DRT-1231), so the final database was written
-  without it (runs/layout_first_pass.rst).
-- Shift-mode hold at the scan and AXI input ports (up to -43 ps): the port delays count from
-  the tester clock's mean arrival over all six trees, and clk_core and clk_cfg registers sit
-  later. The shift ECO, which allows the hold-buffer cells, has not been routed yet.
-- Static IR drop of 4.41% on VDD and 5.35% on VSS against 3%, worst at the east
-  histogram macro near the east edge. The cause has not been traced yet.
-- Clock-pin slew at TT of 70.6 ps against 60 ps on one clk_cfg leaf (6 pins).
-- clk_core and clk_cfg insertion of about 362 ps at SS against 350 ps.
-- The sign-off's power is 131.4 mW at TT, 105.9 mW of it in the SRAM macros (from their
-  Liberty views and the specification's per-macro figures) against the plan's 43 mW. It is
-  an estimate, and the difference has not been traced yet.
-- CI took 36 minutes on a clean clone at commit c3fe061 (ORFS synthesis, placement and
-  mutants most of it), against an aim of 20.
+- Functional setup on snap_strobe, -53.3 ps at SS (see Release 1.0).
+- Shift-mode hold on 5 or 6 scan inputs into gated chains, up to -47.5 ps at FF (see
+  Release 1.0). A copy of the shift constraints with scan_en left free would let the flow
+  time and repair those registers; it has not been run.
+
+Also open:
+- The ECOs' fallback on DRT-1231 (routing the whole block again) has not run: neither
+  ECO route of the closure build met DRT-1231 (runs/eco_drt1231.rst).
+- The power figure rests on typical-only SRAM models and the specification's per-macro
+  figures, so it is an estimate.
+- CI took 35.7 minutes on a clean clone at commit 09905b7 with `THREADS=3` beside a
+  detailed route, against an aim of 20. Synthesis and placement (about 25 minutes on 2
+  threads, and no faster on 8) bound it.
