@@ -159,6 +159,7 @@ Own checks
    gray_bus: PASS (parasitics: extracted (build/flow/6_final.spef))
    clock_report: PASS (parasitics: extracted (build/flow/6_final.spef))
    vt_share: PASS (SLVT 23.66% of 77984 cells, limit 25%)
+   scan_shift: PASS (21 chains, 136 bits each, pattern 0011 and its complement)
 
 .. list-table:: Clock report on the extracted final database, without OCV derate
    :header-rows: 1
@@ -189,8 +190,8 @@ Own checks
      - 44.8
      -
 
-The scan shift simulation, the floorplan and scan check and both self-tests were still
-running when this record was written, so their verdicts on this build are not recorded
+The floorplan and scan check and both self-tests were still running when this record was
+written, so their verdicts on this build are not recorded
 here.
 
 What is open

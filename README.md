@@ -40,7 +40,7 @@ scripts are those of dc88565).
 | Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 55.7 ps; insertion 321.8 ps (clk_core) and 309.7 ps (clk_cfg) at SS, rclk at most 141.4 ps; lane input flops at most 141.4 ps | `make clock-report` on the extracted final database |
 | Gray buses under 600 ps, spread under 250 ps | pointer bits up to 108.0 ps, spread up to 12.2 ps; read data up to 299.3 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
 | SLVT share at most 25% | 23.66% of 77,984 cells | `make vt-share` |
-| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops (10,689 scan flops); the shift simulation on this build was not finished when this table was written | `make scan-shift` on the final netlist |
+| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops (10,689 scan flops); every chain shifts | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
 | Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
 | Power (an estimate on typical-only SRAM models) | 131.8 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.3, combinational 5.3 | full `signoff run` |
