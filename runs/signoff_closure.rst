@@ -160,6 +160,7 @@ Own checks
    clock_report: PASS (parasitics: extracted (build/flow/6_final.spef))
    vt_share: PASS (SLVT 23.66% of 77984 cells, limit 25%)
    scan_shift: PASS (21 chains, 136 bits each, pattern 0011 and its complement)
+   check_floorplan: pass
 
 .. list-table:: Clock report on the extracted final database, without OCV derate
    :header-rows: 1
@@ -190,8 +191,8 @@ Own checks
      - 44.8
      -
 
-The floorplan and scan check and both self-tests were still running when this record was
-written, so their verdicts on this build are not recorded
+Both self-tests were still running when this record was written (the gray-bus,
+clock-report and vt-share cases had failed on their bad inputs, as they should), so their verdicts on this build are not recorded
 here.
 
 What is open
