@@ -48,7 +48,7 @@ scripts are those of dc88565).
 
 ## Release 1.0
 
-Release 1.0 is the commit that names it in this section, built by the clean `make signoff`
+Release 1.0 is tagged `v1.0`; its flow scripts are those of the clean `make signoff`
 above. It is **not signed off**: `signoff run --release` on the same build gives
 SIGNOFF FAIL (26 checks pass; slack fails on the two items below, and record on the older runs/signoff.csv of the checkout, which the full run of `make signoff` then rewrote), in 35 minutes (runs/signoff_closure.rst). The open items are those of `signoff/pending`:
 
