@@ -47,8 +47,10 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/5_1_global_r
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The functional ECO repairs slew, setup and hold with the func constraints at both corners.
-# The shift ECO then repairs hold with the shift constraints, one session a corner. Each
-# reroutes only the nets that it touched, and passes the database through when nothing fails.
+# The shift ECO then repairs hold with the shift constraints, one session a corner, and a last
+# functional session at both corners checks that no shift repair broke a functional budget.
+# Each reroutes only the nets that it touched, and passes the database through when nothing
+# fails.
 # ECO_REPAIR=0 passes it through unrepaired.
 ECO_REPAIR ?= 1
 ECO_ENV = $(STAGE_ENV) ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS)
@@ -67,6 +69,8 @@ $(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/eco_shift.hash | $(FLOW_BUILD)/5_ec
 	$(ECO_ENV) ECO_MODE=shift FLOW_CORNERS=fast ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
 	  | tee $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
 	$(ECO_ENV) ECO_MODE=shift FLOW_CORNERS=slow ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	  | tee -a $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_MODE=func ECO_AFTER_SHIFT=1 ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
 	  | tee -a $(FLOW_BUILD)/eco_shift.log; exit $${PIPESTATUS[0]}
 
 # FILL AND FINAL DATABASE

@@ -39,6 +39,26 @@ proc load_stage {odb_file} {
   }
 }
 
+# SHIFT CONSTRAINTS FOR THE FLOW
+# The shift SDC holds scan_en at 1, and OpenSTA passes no clock edge through an ICG whose SE
+# is held at 1, so the flow left every register behind a clock gate untimed in shift mode and
+# chose another tester reference register than sign-off, which times them. The flow reads a
+# copy with scan_en left free.
+proc shift_constraints {} {
+  set source [open constraints/cotopaxi_jm_shift.sdc]
+  set text [read $source]
+  close $source
+  if {![regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text {} text]} {
+    error "constraints/cotopaxi_jm_shift.sdc no longer holds scan_en by case analysis"
+  }
+  set path $::flow_build/cotopaxi_jm_shift_flow.sdc
+  set copy [open $path w]
+  puts $copy "# Written by flow/common.tcl from constraints/cotopaxi_jm_shift.sdc with scan_en left free."
+  puts -nonewline $copy $text
+  close $copy
+  return $path
+}
+
 # STAGE CHECKS
 proc check_constraints {} {
   utl::teeStringBegin

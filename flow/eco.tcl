@@ -4,7 +4,7 @@ source flow/backend.tcl
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-set sdc_file constraints/cotopaxi_jm_$mode.sdc
+set sdc_file [expr {$mode eq "shift" ? [shift_constraints] : "constraints/cotopaxi_jm_func.sdc"}]
 set tag ${output}_[join $flow_corners _]
 
 proc pass_through {} {
@@ -82,9 +82,21 @@ foreach inst [$block getInsts] {
 # Routed wires run longer than their global routes, so a few nets pass the 320 ps slew limit.
 # The shift mode's 5 ns period leaves setup far from binding, so it repairs hold alone.
 global_route -start_incremental
+# After the shift ECO (ECO_AFTER_SHIFT=1) a functional session checks both corners again, since
+# a shift session at one corner sees neither the functional port budgets nor the slow corner:
+# on the closure build its fast session put a fourth hold buffer on snap_strobe, which then
+# missed its 400 ps input budget by 53 ps at SS. That session keeps the shift hold buffers
+# (no buffer removal) but may resize them within the hold-buffer cells.
+set after_shift [expr {[info exists ::env(ECO_AFTER_SHIFT)] && $::env(ECO_AFTER_SHIFT) eq "1"}]
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  if {$after_shift} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  } else {
+    repair_timing -setup -repair_tns 100 -skip_last_gasp
+  }
 }
 # The shift mode's port delays count from the tester clock's mean arrival over all six trees,
 # and clk_cfg and clk_core registers sit up to 80 ps after it at the fast corner. Plain buffers

@@ -4,7 +4,7 @@ source flow/backend.tcl
 # The shift constraints are read twice: first without the tree, then with it, once the
 # parasitics are estimated, so that the tester clock's port delays refer to the register nearest
 # its mean arrival over all six trees.
-set sdc_file constraints/cotopaxi_jm_shift.sdc
+set sdc_file [shift_constraints]
 load_stage $flow_build/$::env(SHIFT_INPUT).odb
 set block [ord::get_db_block]
 set reports $flow_build/reports
