@@ -7,8 +7,8 @@ The lane ports face the quad on the south edge and the control port faces the ma
 side on the north edge. Ports, registers and the port timing budgets are in the interface
 document and the specification.
 
-The figures below come from the closure layout of the frozen RTL (RTL a975d31), built by
-``make signoff`` on a clean checkout at commit 9cb0172 (runs/signoff_closure.rst), with the
+The figures below come from the signed-off layout of the frozen RTL (RTL a975d31), built
+by ``make signoff`` on a clean checkout of commit f09a3c6 (runs/signoff_final.rst), with the
 views and read-back of runs/views_read_back.rst. Each one stands once in the table of
 `Figures to update`_, with the run that made it, and the text refers to that table.
 
@@ -113,15 +113,15 @@ clk_core and clk_cfg are timed against each other inside the block with no offse
 between the two pins. Skew that the chip adds between the two pins comes straight off
 the slack of the paths between the two clocks, so it must fit the worst of those slacks
 (setup and hold, both directions, every corner) that the hand-off read-back reports. On
-the closure layout that is the hold slack at FF: clk_cfg may arrive at most 49.6 ps after
-clk_core and at most 26.3 ps before it (`Figures to update`_).
+the signed-off layout that is the hold slack at FF: clk_cfg may arrive at most 49.2 ps
+after clk_core and at most 28.8 ps before it (`Figures to update`_).
 
 Each lane's data pins are budgeted against its rclk at the pin (570 ps late and 300 ps
 early against the 1,140 ps period), so the lane pins and their rclk pin must be routed
 together from the quad with matched delay. The AXI, strobe and alarm budgets count from
 the mean clock arrival at the block's registers. The hand-off SDC names the register that
 the sign-off picks for that mean at all three corners, within 0.1 ps of the mean for
-clk_core and clk_cfg on the closure layout.
+clk_core and clk_cfg on the signed-off layout.
 
 The Liberty views carry each clock's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs from an ideal edge at the pin. The sign-off's own figures are
@@ -190,8 +190,8 @@ Note that OpenSTA disables the clock gates' CLK to GCLK arcs while case analysis
 their test enable at 1, although the gates are then open. Read in OpenSTA, the shift SDC
 therefore leaves the registers and SRAM macros behind the clock gates unclocked (10,123
 endpoints), and its shift slacks cover only the rest. The sign-off's shift timing clocks
-them (shift hold -47.5 ps at FF on five or six scan inputs, pending), and the hand-off SDC
-takes its tester reference register from that tree.
+them, and so do the flow's shift repairs, which read a copy of the SDC with scan_en left
+free. The hand-off SDC takes its tester reference register from that tree.
 
 
 Power
@@ -275,57 +275,57 @@ Liberty views model only the port timing.
 Figures to update
 =================
 
-Each figure is from the closure layout (``make signoff`` on a clean checkout, commit
-9cb0172).
+Each figure is from the signed-off layout (``make signoff`` on a clean checkout of commit
+f09a3c6, runs/signoff_final.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 38 32 30
 
    * - Figure
-     - Closure layout
+     - Signed-off layout
      - Run
    * - Setup slack, func, SS
-     - -53.3 ps, one endpoint (snap_strobe, pending)
-     - full ``signoff run`` of ``make signoff`` (runs/signoff_closure.rst)
+     - +0.4 ps (u_csr/cmd_unit[0] to u_csr/resp_rdata[18])
+     - full ``signoff run`` of ``make signoff`` (runs/signoff_final.rst)
    * - Hold slack, func, FF
-     - +7.2 ps
+     - +7.4 ps
      - SDC read-back of ``make views`` (runs/views_read_back.rst)
    * - Hold slack, shift, SS / TT / FF
-     - -34.6 / -39.4 / -47.5 ps (pending)
-     - ``signoff run --release`` on the same build
+     - +30.2 / +20.0 / +7.4 ps
+     - full ``signoff run`` of ``make signoff``
    * - Hold slack between clk_core and clk_cfg, worst of three corners
-     - 49.6 ps (clk_core to clk_cfg, FF), 26.3 ps (clk_cfg to clk_core, FF)
+     - 49.2 ps (clk_core to clk_cfg, FF), 28.8 ps (clk_cfg to clk_core, FF)
      - SDC read-back of ``make views`` (runs/views_read_back.rst)
    * - Setup slack between clk_core and clk_cfg, worst of three corners
-     - 185.2 ps (both directions, SS)
+     - 202.5 ps (clk_cfg to clk_core, SS), 397.7 ps (clk_core to clk_cfg, SS)
      - same
    * - Insertion at SS, clk_core / clk_cfg (latest register)
-     - 321.8 / 309.7 ps (limit 350)
+     - 325.4 / 310.1 ps (limit 350)
      - ``make clock-report`` on the extracted final database
    * - Mean register arrival at SS / TT / FF, clk_core
-     - 282.0 / 218.8 / 186.0 ps
+     - 282.2 / 219.1 / 186.4 ps
      - ``flow/views_sdc.tcl``, ``make views``
    * - Mean register arrival at SS / TT / FF, clk_cfg
-     - 279.6 / 205.8 / 164.7 ps
+     - 280.6 / 206.7 / 165.5 ps
      - same
    * - Insertion in the Liberty views, every clock and corner
      - the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each view
      - ``flow/views.tcl``, ``make views``
    * - Mean register arrival at SS / TT / FF, scan_clk (shift)
-     - 233.3 / 179.5 / 151.7 ps
+     - 233.4 / 179.7 / 151.8 ps
      - ``flow/views_sdc.tcl``, ``make views``
    * - Static IR drop, VDD
-     - 1.48 % (10.3 mV)
-     - ``signoff run --release`` on the same build
+     - 1.47 % (10.3 mV)
+     - full ``signoff run`` of ``make signoff``
    * - Static IR drop, VSS
-     - 1.43 % (10.0 mV)
+     - 1.43 % (9.98 mV)
      - same
    * - Chip's share of the 3 % budget
-     - 1.52 % on VDD, 1.57 % on VSS
+     - 1.53 % on VDD, 1.57 % on VSS
      - from the two rows above
    * - Power at TT, workload
-     - 131.4 mW
+     - 131.6 mW
      - full ``signoff run``
    * - of which SRAM macros
      - 105.9 mW
@@ -334,16 +334,16 @@ Each figure is from the closure layout (``make signoff`` on a clean checkout, co
      - 11.4 mW
      - same
    * - of which clock trees
-     - 9.1 mW
+     - 9.2 mW
      - same
    * - of which combinational cells
-     - 5.0 mW
+     - 5.1 mW
      - same
    * - Gray pointer bits, worst at SS; widest spread
-     - 108.0 ps; 12.2 ps
+     - 109.0 ps; 13.6 ps
      - ``make views`` (doc/gray_bus_report.rst)
    * - Buffer read data, worst at SS
-     - 299.3 ps (bound 500)
+     - 303.7 ps (bound 500)
      - same
 
 

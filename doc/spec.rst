@@ -930,7 +930,9 @@ figures are estimates, because the macros have typical-only models that state li
      - 131.4
      - 43.4
 
-That is 188 mA at 0.7 V, 81 % of it in the SRAMs.
+That is 188 mA at 0.7 V, 81 % of it in the SRAMs. On the signed-off layout
+(runs/signoff_final.rst) the same run gives 131.6 mW: SRAM macros 105.9, registers 11.4,
+clock network 9.2 and other standard cells 5.1 mW.
 
 
 Sizes and margins

@@ -145,3 +145,21 @@ parasitics with ideal clocks.
      - 0
      - 0 (router)
      - 77,959 cells after route, 59% utilization
+   * - `shift_gated <shift_gated.rst>`_
+     - a975d31
+     - shift constraints with scan_en free, read on the closure build's final database; functional check after the shift ECO, tried on its 5_eco_shift (route stopped)
+     - -53.3 to +11.4 (snap_strobe, global-route parasitics)
+     - 
+     - -47.53 (shift FF, as sign-off)
+     - 
+     - 
+     - 1 cell swapped
+   * - `signoff_final <signoff_final.rst>`_
+     - a975d31
+     - clean ``make signoff`` of f09a3c6: routed, ECOs, fill, GDS, views, full sign-off (SIGNOFF PASS) and own checks
+     - +0.4
+     - 0
+     - +7.4 (func and shift FF)
+     - 0
+     - 0 (router)
+     - 78,076 cells, 58.9% utilization

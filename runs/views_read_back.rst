@@ -194,3 +194,25 @@ The func copy reproduces the sign-off's functional setup miss on snap_strobe (-5
 SS). The worst hold slack between the two core clocks is 26.3 ps at FF, which is the skew
 that the chip may leave between the clk_core and clk_cfg pins. In plain OpenSTA the shift
 copy still leaves the 10,123 registers behind clock gates untimed, as described above.
+
+Signed-off build
+================
+
+``make signoff`` on a clean checkout of f09a3c6 (runs/signoff_final.rst) wrote the views
+from its final database and read each one back. Every read-back passed:
+
+.. code-block:: text
+
+   read_back_lef: PASS (792 netlist ports linked to the LEF pins)
+     lef: cotopaxi_jm 266.22 x 133.11 um, 792 signal pins, supply pins VDD, VSS, 1387 reserved M7 tracks, 3078 obstruction rectangles
+   read_back_liberty: PASS (792 netlist ports, every arc in place)     (slow, typical, fast)
+   read_back_sdc: PASS (6 clocks, 725 inputs)                          (func)
+     worst slack slow setup 0.4 ps, fast hold 7.4 ps
+     between clocks clk_cfg to clk_core fast hold slack 28.8 ps, clk_core to clk_cfg fast hold slack 49.2 ps
+   read_back_sdc: PASS (1 clocks, 725 inputs)                          (shift)
+     check_setup findings with scan_en at 1: {unconstrained endpoints} 10123
+     worst slack fast hold 12.8 ps (scan_en at 1, so over the ungated registers only)
+   read_back: PASS
+
+The func copy gives the sign-off's worst slacks (setup +0.4 ps at SS, hold +7.4 ps at FF).
+The worst hold slack between the two core clocks is 28.8 ps at FF.

@@ -15,13 +15,12 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 ## Targets and measured results
 
 The sign-off command is `signoff` (installed on the build machine); only its
-`SIGNOFF PASS` counts as signed off. The design is **not signed off**: the closure layout,
-built by `make signoff` on a clean checkout (runs/signoff_closure.rst), misses functional
-setup on one input and shift-mode hold on five or six scan inputs. Both stand in
-`signoff/pending` with their cause, and the full run ends `SIGNOFF OPEN cotopaxi_jm (not
-signed off): 26 passed; open: slack`. Every other check passes. Figures below
-come from that run unless another is named (the build of commit 9cb0172, whose flow
-scripts are those of dc88565).
+`SIGNOFF PASS` counts as signed off. The design is **signed off**: the layout built by
+`make signoff` from a clean checkout of commit f09a3c6 with an empty `build/`
+(runs/signoff_final.rst) ends `SIGNOFF PASS cotopaxi_jm: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record`, and every own check passes. Nothing
+stands in `signoff/pending`. Figures below come from that run unless another is named.
+Setup at SS passes with 0.4 ps of margin (see Closed and open).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -31,20 +30,20 @@ scripts are those of dc88565).
 | Coverage: 90% of lines and branches | 99.39% lines, 98.66% branches | same |
 | Bench on the synthesized and the final netlists | 22 of 22 | same |
 | Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass | same |
-| Setup and hold, every mode, SS and FF, extracted | func setup -53.3 ps at SS on snap_strobe (1 endpoint); shift hold -34.6 / -39.4 / -47.5 ps at SS / TT / FF on 5 or 6 scan inputs; all else met (func hold +7.2 ps at FF) | same, pending |
-| Slew, capacitance and fanout | all met | same |
-| Clock-pin slew 60 ps at TT | met | same |
-| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 480,721 um of signal wire; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
-| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,718 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
-| Static IR drop 3% per rail | VDD 1.48% (10.3 mV), VSS 1.43% (10.0 mV) | same |
-| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 55.7 ps; insertion 321.8 ps (clk_core) and 309.7 ps (clk_cfg) at SS, rclk at most 141.4 ps; lane input flops at most 141.4 ps | `make clock-report` on the extracted final database |
-| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 108.0 ps, spread up to 12.2 ps; read data up to 299.3 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
-| SLVT share at most 25% | 23.66% of 77,984 cells | `make vt-share` |
+| Setup and hold, every mode, SS and FF, extracted | func setup +0.4 ps at SS, hold +7.4 ps at FF; shift hold +30.2 / +20.0 / +7.4 ps at SS / TT / FF; setup at TT and FF +197.6 and +283.8 ps | same |
+| Slew, capacitance and fanout | all met (worst slew 305 ps at SS against 320) | same |
+| Clock-pin slew 60 ps at TT | worst 42.8 ps | same |
+| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 476,402 um of signal wire, 786,234 vias; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
+| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,465 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
+| Static IR drop 3% per rail | VDD 1.47% (10.3 mV), VSS 1.43% (9.98 mV) | same |
+| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 59.4 ps; insertion 325.4 ps (clk_core) and 310.1 ps (clk_cfg) at SS, rclk at most 141.6 ps; lane input flops at most 141.6 ps | `make clock-report` on the extracted final database |
+| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 109.0 ps, spread up to 13.6 ps; read data up to 303.7 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
+| SLVT share at most 25% | 23.64% of 78,076 cells | `make vt-share` |
 | Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops (10,689 scan flops); every chain shifts | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
 | Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
-| Power (an estimate on typical-only SRAM models) | 131.8 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.3, combinational 5.3 | full `signoff run` |
-| About 50,000 placed instances (an estimate) | 77,984 placed cells and 20 macros | full `signoff run` |
+| Power (an estimate on typical-only SRAM models) | 131.6 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.2, combinational 5.1 | full `signoff run` |
+| About 50,000 placed instances (an estimate) | 78,076 placed cells and 20 macros | full `signoff run` |
 
 ## Release 1.0
 
@@ -118,11 +117,14 @@ check-views-selftest`, which does the same for the views' read-back checks.
 
 The stages after synthesis are floorplan and grid, scan swap, placement, scan stitching,
 clock trees, shift-mode hold (one session a corner), global route with repair, detailed
-route, the functional ECO, the shift ECO (one session a corner), fill and final. Each ECO
-passes the routed database through when nothing fails. The stages are stamped by the
+route, the functional ECO, the shift ECO (one session a corner, then a functional session
+at both corners that repairs any functional miss a shift repair made), fill and final. The
+flow's shift sessions read a copy of the shift SDC with scan_en left free, so that the
+registers behind clock gates are timed as sign-off times them. Each ECO passes the routed
+database through when nothing fails. The stages are stamped by the
 content of their inputs, so a stage reruns only when a script, the RTL or the functional
 constraints change. Stages up to global route run on 2 threads and detailed routing and
-the ECOs on 12 (`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes both ECOs
+the ECOs on 12 (`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes every ECO session
 through unrepaired.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
@@ -139,22 +141,28 @@ frozen; the testbench with mutants and coverage above their bars; 21 scan chains
 most 640 flops; the power grid, redesigned from the IR trace of the first layout
 (runs/ir_grid.rst); clock trees rebuilt at the cause of the insertion miss
 (runs/cts_insertion.rst); shift-mode hold repaired before routing, one session a corner
-(runs/shift_hold.rst); global-route repair with margins, so that the routed database
-needed only 21 cells of functional ECO; both ECO stages on by default in `make signoff`;
-the hand-off views with their read-back, the Gray-bus report and the integration notes;
-the own checks, each seen to fail on a bad input.
+(runs/shift_hold.rst), with the registers behind clock gates timed as sign-off times them
+(runs/shift_gated.rst); global-route repair with margins, so that the routed database
+needed only 21 cells of functional ECO; the ECO stages on by default in `make signoff`,
+with a functional check after the shift repairs; sign-off with SIGNOFF PASS from one clean
+`make signoff` (runs/signoff_final.rst); the hand-off views with their read-back, the
+Gray-bus report and the integration notes; the own checks, each seen to fail on a bad
+input.
 
-Open, as listed in `signoff/pending`:
-- Functional setup on snap_strobe, -53.3 ps at SS (see Release 1.0).
-- Shift-mode hold on 5 or 6 scan inputs into gated chains, up to -47.5 ps at FF (see
-  Release 1.0). A copy of the shift constraints with scan_en left free would let the flow
-  time and repair those registers; it has not been run.
+Nothing stands in `signoff/pending`.
 
 Also open:
-- The ECOs' fallback on DRT-1231 (routing the whole block again) has not run: neither
-  ECO route of the closure build met DRT-1231 (runs/eco_drt1231.rst).
+- Setup at SS passes by 0.4 ps on the control block's read-data register
+  (u_csr/resp_rdata[18]), and hold at FF by 7.4 ps on an SRAM address pin. Any change to the
+  layout needs the ECO stages again.
+- The ECOs' fallback on DRT-1231 (routing the whole block again) has not run: no ECO route
+  of the closure or the signed-off build met DRT-1231 (runs/eco_drt1231.rst).
+- The functional session after the shift ECO passed the signed-off database through. Its
+  repair was tried once, on the closure build's database (one threshold-voltage swap took
+  snap_strobe from -53.3 to +11.4 ps), and that trial's detailed route was stopped before it
+  ended (runs/shift_gated.rst).
 - The power figure rests on typical-only SRAM models and the specification's per-macro
   figures, so it is an estimate.
-- CI took 35.7 minutes on a clean clone at commit 09905b7 with `THREADS=3` beside a
-  detailed route, against an aim of 20. Synthesis and placement (about 25 minutes on 2
-  threads, and no faster on 8) bound it.
+- CI took 1,851 s (30.9 min) on the clean checkout of commit 7d78c0b, against an aim of
+  20 minutes. The flow branch bounds it: placement alone took 16 minutes in the clean run
+  of f09a3c6.
