@@ -97,6 +97,14 @@ The full run of ``make signoff`` (``signoff run -j 8 --record``) ended:
 Lock is not applicable in a clone outside the project's tree. Its figures are in
 runs/signoff.csv.
 
+``signoff run --release -j 6`` on the same build, started at 02:59 in the checkout of
+636c888 beside the own checks, ended in 28 min 45 s:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cotopaxi_jm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 .. list-table:: Worst slack of each mode and corner (full run)
    :header-rows: 1
 

@@ -45,23 +45,27 @@ Setup at SS passes with 0.4 ps of margin (see Closed and open).
 | Power (an estimate on typical-only SRAM models) | 131.6 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.2, combinational 5.1 | full `signoff run` |
 | About 50,000 placed instances (an estimate) | 78,076 placed cells and 20 macros | full `signoff run` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`; its flow scripts are those of the clean `make signoff`
-above. It is **not signed off**: `signoff run --release` on the same build gives
-SIGNOFF FAIL (26 checks pass; slack fails on the two items below, and record on the older runs/signoff.csv of the checkout, which the full run of `make signoff` then rewrote), in 35 minutes (runs/signoff_closure.rst). The open items are those of `signoff/pending`:
+### Release 1.1 (signed off)
 
-- Functional setup, -53.3 ps at SS, snap_strobe to snap_strobe_q. The shift ECO's session
-  at the fast corner added a fourth hold buffer to that input and cannot see its 400 ps
-  functional budget.
-- Shift-mode hold, -34.6 to -47.5 ps on 5 or 6 scan_in paths into chains whose first flop
-  sits behind a clock gate. The flow times shift mode with scan_en held at 1, and OpenSTA
-  then leaves every register behind a clock gate unclocked (10,123 endpoints), so these
-  paths were never repaired.
+Release 1.1 is tagged `v1.1`. Its layout is the one of the clean `make signoff` of commit
+f09a3c6 above; the commits after f09a3c6 up to the tag change only `signoff/pending`
+(removed), records and documents. `signoff run --release` on that build, in the checkout of
+commit 636c888, gives `SIGNOFF PASS cotopaxi_jm: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults` in 29 minutes, with the record check passing on the
+`runs/signoff.csv` that the full run wrote (runs/signoff_final.rst).
 
 The hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, func and
 shift SDC) were built by `make views` from the final database and each was read back
 (runs/views_read_back.rst). doc/integration.rst and doc/gray_bus_report.rst go with them.
+
+### Release 1.0 (not signed off)
+
+Release 1.0 (tag `v1.0`) is the closure layout (runs/signoff_closure.rst). Its
+`signoff run --release` gave SIGNOFF FAIL: functional setup missed by 53.3 ps at SS on
+snap_strobe, and shift-mode hold by up to 47.5 ps at FF on scan inputs of chains behind
+clock gates. Release 1.1 closes both (runs/shift_gated.rst).
 
 ## RTL freeze
 
