@@ -91,8 +91,8 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
   swap, placement, scan stitching, clock trees, routing, the ECOs on the routed database,
   fill, GDS and hand-off views), run from `make`.
 - `scripts/`: the project's own checks of targets that `signoff` does not measure.
-- `signoff/`: the sign-off configuration, the specification's locked limits and the list of
-  open items.
+- `signoff/`: the sign-off configuration and the specification's locked limits, and a
+  `pending` list whenever an item is open (none is now).
 - `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the design review
   table (`design_review.rst`) and integration notes (`integration.rst`).
 - `runs/`: the table of runs and a record of each run that decided something.
