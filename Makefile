@@ -45,35 +45,52 @@ fourstate:
 -include flow/views.mk
 -include scripts/checks.mk
 -include scripts/selftest.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants and coverage, the reference model and the four-state run go side by
-# side with the flow through placement, the floorplan and scan check and scan stitching, which
-# is the longer branch. The early sign-off on the stitched database, whose scan ports the
+# The bench with mutants and coverage, on release 1.1's RTL and on the patched RTL of release
+# 1.2, the reference model and the four-state run go side by side with the flow through
+# placement, the floorplan and scan check and scan stitching, which is the longer branch. The early sign-off on the stitched database, whose scan ports the
 # constraints name, follows.
 .PHONY: ci-function ci-flow
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_stitch.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 
-ci-function: model fourstate
+ci-function: model fourstate eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_eco_function
 
 ci-flow:
 	$(MAKE) -j 1 report-place check-floorplan stitch
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# Every level is built to GDS, then the hand-off views are written, the sign-off command runs in
-# full with its record in runs/signoff.csv, and the project's own checks run on the final
-# database. All of them run even when one fails; the target fails if any did.
-signoff: gds
+# Release 1.1 is built to GDS, then the ECO of release 1.2 on its final database. The sign-off
+# command runs in full with its record on both configurations side by side, while the hand-off
+# views are written from the ECO's database and read back and the project's own checks run on
+# both final databases. All of them run even when one fails; the target fails if any did.
+ECO_CONFIG := signoff/cotopaxi_jm_eco.toml
+SIGNOFF_JOBS ?= 6
+signoff: gds eco-gds
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & \
+	release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & \
+	eco=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -f eco/checks.mk views own-checks || status=1; \
+	wait $$release || status=1; \
+	tail -n 40 $(BUILD)/signoff/full.log; \
+	wait $$eco || status=1; \
+	tail -n 40 $(BUILD)/signoff/eco.log; \
+	for name in cotopaxi_jm cotopaxi_jm_eco; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see above)"; fi; exit $$status
 
-own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest check-views-selftest
+# The read-back self-test runs on the hand-off views, which come from the ECO's database.
+own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest
