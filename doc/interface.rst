@@ -222,9 +222,17 @@ written by each running lane. Edges closer than 64 cycles are ignored and not co
 The strobe is ignored during the core reset, and a strobe held high across the release
 of the core reset is not a rising edge.
 
-``alarm[n]`` = ALARM_EN[n] & OR(FAULT[4n+3:4n]) for n = 0 to 3, and
-``alarm[4]`` = ALARM_EN[4] & FAULT[16]. The outputs are registered, so they follow FAULT
-and ALARM_EN one core cycle later. They are 0 after the core reset.
+``alarm[n]`` = ALARM_EN[n] & OR(FAULT[4n+3:4n] & ALARM_MASK[3:0]) for n = 0 to 3, and
+``alarm[4]`` = ALARM_EN[4] & FAULT[16]. The outputs are registered, so they follow FAULT,
+ALARM_EN and ALARM_MASK one core cycle later. The effect of a write to any of the three
+is therefore seen at ``alarm`` no later than the clk_cfg edge on which that write's
+BVALID rises. The outputs are 0 after the core reset.
+
+The mask acts on the FAULT bits, not on the events. FAULT records a masked class as
+before, and unmasking a class whose FAULT bit is still set raises the alarm one core
+cycle later. A reset of an enabled lane sets RESET in every cycle of its handshake, and
+DISC when the first word after it is locked, so both classes are masked to keep a
+planned lane reset off that lane's alarm.
 
 
 Control port
@@ -260,7 +268,7 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x434A_0001
+     - 0x434A_0002
      -
    * - 0x0004
      - LANE_EN
@@ -312,6 +320,11 @@ Register map
      - RO
      - 0
      - [15:0] accepted strobes, wraps at 2^16
+   * - 0x002C
+     - ALARM_MASK
+     - RW
+     - 0x0000_000F
+     - [0] LOCK, [1] DISC, [2] TIMEOUT, [3] RESET
    * - 0x0030
      - CAP_CTRL
      - RW
@@ -394,6 +407,10 @@ Fields
        while it lasts.
    * - FAULT CM
      - A common-mode sample had ``|cm|`` > CM_THRESH.
+   * - ALARM_MASK
+     - A 1 lets that fault class of every lane drive ``alarm[0]`` to ``alarm[3]``. A 0
+       keeps the class off the alarms while FAULT still records it. ``alarm[4]`` has no
+       mask.
    * - member [4n]
      - Lane n is in the common-mode member set.
    * - locked [4n+1]
@@ -516,7 +533,9 @@ Where requests meet
    * - DECIM or START_ON_TAG changed while a capture is busy
      - Not supported. Software changes them only while no capture is busy.
    * - FFT START while busy
-     - SLVERR, no start.
+     - SLVERR, no start. The whole write is dropped, so LANE keeps its value. The
+       running transform is not affected. It keeps its lane and finishes as it would
+       have, and FFT_STATUS, FFT_CYCLES and the peak list are not cleared.
    * - FFT START while the selected lane's capture is busy
      - SLVERR, no start.
    * - FFT_CTRL write without START while busy
@@ -531,6 +550,14 @@ Where requests meet
      - The write goes first, so a read of the same address returns the new value.
    * - FAULT bit set and cleared in the same cycle
      - The bit stays set.
+   * - ALARM_MASK write in the cycle a fault sets
+     - FAULT records the fault whatever the mask. One core cycle later the alarm shows
+       it through the new mask only, and never through the old one.
+   * - FAULT clear, ALARM_EN write and ALARM_MASK write in succession
+     - They cannot meet in one cycle, because the control port executes one write at a
+       time in the order the slave accepts them. The alarm follows each write one core
+       cycle after it takes effect. Clearing FAULT before unmasking a class avoids an
+       alarm from a fault recorded while the class was masked.
    * - Strobe edges closer than 64 core cycles
      - The later edge is ignored and not counted.
    * - Lane words during and right after a lane reset
@@ -555,11 +582,12 @@ release to the first transfer.
      - AWREADY, WREADY and ARREADY are low and BVALID and RVALID are 0. A transfer in
        progress gets no response. If its operation had already been issued inside, it
        completes, so a write may or may not have taken effect, and that order is free.
-       The registers keep their values.
+       The registers, ALARM_MASK included, keep their values.
    * - rst_core_n
      - AWREADY, WREADY and ARREADY are low. A transfer already accepted is answered with
-       SLVERR. Every register and status takes its reset value, every lane's buffer is
-       cleared through its handshake, ``alarm`` is 0 and ``snap_strobe`` is ignored.
+       SLVERR. Every register and status takes its reset value (ALARM_MASK
+       0x0000_000F), every lane's buffer is cleared through its handshake, ``alarm`` is
+       0 and ``snap_strobe`` is ignored.
    * - rst_laneN_n
      - Lane N's words are ignored. If the lane is enabled, FAULT RESET is set while its
        read side is stopped, and the lane leaves the member set. The first word written
@@ -571,3 +599,29 @@ After each reset, AWREADY, WREADY and ARREADY stay low until both the clk_cfg an
 clk_core sides are out of reset. A transfer held valid from the first cycle after the
 release then completes normally. A lane's words are taken again once its buffer
 handshake has finished, and that needs a running rclk on that lane.
+
+
+Revisions
+=========
+
+This document describes release 1.2. Release 1.1 differs only in the control port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ID
+     - 0x434A_0001
+     - 0x434A_0002
+   * - 0x002C
+     - unmapped, SLVERR
+     - ALARM_MASK
+   * - ``alarm[n]``, n = 0 to 3
+     - ALARM_EN[n] & OR(FAULT[4n+3:4n])
+     - ALARM_EN[n] & OR(FAULT[4n+3:4n] & ALARM_MASK[3:0])
+
+With ALARM_MASK at its reset value, the ports of release 1.2 behave exactly as those of
+release 1.1, apart from the ID value and the accesses to 0x002C.

@@ -70,8 +70,9 @@ through 16-entry elastic buffers. ``deskew_tie`` turns each popped word into a T
 sample for its lane and forms a common-mode sample across the lanes. Histogram engines
 0 to 3 bin the lane samples and engine 4 bins the common-mode samples. Each capture
 buffer records its lane's samples, and the FFT transforms one capture on command. The
-top level ``cotopaxi_jm`` holds the clk_core reset synchronizer, the strobe and alarm
-port registers, the snapshot toggle and the lane select for the FFT.
+top level ``cotopaxi_jm`` holds the clk_core reset synchronizer, the strobe port register
+and the lane select for the FFT. The snapshot toggle and the alarm register, which drives
+the ``alarm`` ports, sit in ``csr_block``.
 
 Memories, clock gates and synchronizers
 ---------------------------------------
@@ -279,11 +280,33 @@ Snapshot strobe
 
 ``snap_strobe`` is registered at the port in clk_core. An accepted rising edge (the
 acceptance rule is in the interface document) toggles ``snap_toggle``, a clk_core flop
-in ``cotopaxi_jm``, and increments SNAP_COUNT. Each front end synchronizes the toggle and
+in ``csr_block``, and increments SNAP_COUNT. Each front end synchronizes the toggle and
 tags the first word it writes after the edge arrives. The tagged word is the TIE origin
 of its lane, so the four lanes measure from the same instant to within one word
 (64 UI). The synchronizer adds up to one rclk cycle of uncertainty per lane, which stays
 inside that word.
+
+Only the core reset clears ``snap_toggle``. On the lane side neither the ``cjm_sync2``
+nor the edge detector's previous value has a reset, so both follow the toggle in every
+rclk cycle, also during a lane reset. Neither reset alone leaves the two sides at
+different toggle levels, and the reset itself tags no word. The testbench checks the
+following.
+
+- rst_core_n alone. The core reset clears a toggle at 1 on the same clk_core edge on
+  which it raises the core side's handshake request, and both bits cross through a
+  ``cjm_sync2``. The lane therefore sees the request no later than one rclk cycle after
+  the toggle edge, stops before it can write a word with the pending tag, and discards
+  the tag. After the release SNAP_COUNT is 0 and both sides are at 0. The first accepted
+  strobe sets the toggle to 1 and SNAP_COUNT to 1, and every lane whose handshake has
+  finished tags the first word it writes after the edge, as for any later strobe.
+- rst_laneN_n alone. ``snap_toggle`` and SNAP_COUNT are not changed. A strobe whose
+  edge reaches lane N while the lane is in reset or in its handshake is counted but tags
+  no word of lane N. The first strobe accepted after lane N's handshake has finished
+  tags the first word that lane N writes after the edge, as on the other lanes. If lane
+  N is enabled and the word is locked, the word restarts its origin and, with a gap
+  below 15, makes the lane a member again. A tagged word that is also the lane's first
+  word after the handshake carries gap 15, so it sets DISC and the lane waits for the
+  next tag.
 
 
 Histogram engine
@@ -378,6 +401,13 @@ sample with s[1:0] = 3 is written, so samples 4j to 4j+2 sit in a three-slot sta
 register until then. Reads return the 16-bit sample from the macro. The
 logic and the macro sit behind a ``cjm_clock_gate``, enabled while armed, capturing or
 accessed.
+
+The macro's ``ce_in`` is asserted only in a cycle with an FFT load read of this lane's
+capture, a control-port read of its capture window, or a word write. A word write is
+the fourth kept sample of a word while capturing, or a control-port write of a sample
+with s[1:0] = 3. In every other cycle ``ce_in`` is 0, also while the buffer is armed
+and waits for its first sample and while samples 4j to 4j+2 are staged. The testbench
+checks this rule.
 
 
 FFT
@@ -544,6 +574,22 @@ The reset rules at the bus are:
 The register map, the memory windows and the order rules are in the interface
 document.
 
+Registers and alarms
+--------------------
+
+``csr_block`` takes one request at a time through the states IDLE, DECODE, EXEC and
+WAIT. DECODE registers the write selects, the unit selects, the error flag and the
+output of the register read mux, so that the address fan-out and the read mux do not
+share a cycle with the write enables. EXEC applies a register write or issues a window
+access, and answers every request except a window read, which waits in WAIT until its
+unit answers.
+
+ALARM_MASK is a 4-bit register at byte address 0x002C (word 0x00B), decoded and read
+through the same select and read mux in DECODE as every other register. The core reset
+sets it to 0xF, and a clk_cfg reset alone keeps it. The alarm register holds the five
+``alarm`` outputs and is loaded in every core cycle from FAULT, ALARM_EN and ALARM_MASK,
+so it follows each of them one cycle later. The equations are in the interface document.
+
 
 Pipeline depths
 ===============
@@ -696,12 +742,14 @@ two flops, and the port value then drives the third flop directly.
        other lanes carry on.
    * - rst_core_n
      - core_rst, one instance in ``cotopaxi_jm``
-     - Clears all clk_core logic to its reset values and sets every histogram cleared
-       flag. Every buffer goes through the handshake. SRAM contents are kept, so the
-       tables and captures keep their words. The control port refuses transfers.
+     - Clears all clk_core logic to its reset values (ALARM_MASK to 0xF) and sets every
+       histogram cleared flag. Every buffer goes through the handshake. SRAM contents
+       are kept, so the tables and captures keep their words. The control port refuses
+       transfers.
    * - rst_cfg_n
      - cfg_rst in clk_cfg
-     - Clears ``axil_slave`` and cancels its pending request. Registers keep their values.
+     - Clears ``axil_slave`` and cancels its pending request. Registers keep their
+       values, ALARM_MASK included.
 
 The interface document gives what the ports see during and after each reset.
 
@@ -1180,8 +1228,8 @@ Verification plan
 
 The self-checking top-level testbench is written from this document and the interface
 document, independently of the RTL, and checks against the bit-accurate reference model
-in ``model/`` through the FFT vectors that the model writes. Its eleven runs take about
-25 seconds together on the RTL.
+in ``model/`` through the FFT vectors that the model writes. The eleven runs of release
+1.1 take about 25 seconds together on the RTL, and release 1.2 adds test=alarmmask.
 
 .. list-table::
    :header-rows: 1
@@ -1222,6 +1270,11 @@ in ``model/`` through the FFT vectors that the model writes. Its eleven runs tak
      - Every register and window, SLVERR cases, WSTRB, simultaneous read and write, and a
        clk_cfg reset while a histogram read is held off, followed by a read that must
        get its own answer.
+   * - test=alarmmask
+     - ALARM_MASK reset value, read and write with its reserved bits, and the ID. Each
+       fault class masked and unmasked on every lane, a mask write in the cycle a fault
+       sets, unmasking a class whose FAULT bit is set, ``alarm[4]`` unchanged, the mask
+       kept across a clk_cfg reset, and a lane reset with RESET and DISC masked.
 
 The reference model also checks that the load and every FFT stage touch each macro at
 most once per cycle, and runs worst-case block-floating-point frames. The RTL
@@ -1236,3 +1289,12 @@ Project scripts cover what the sign-off command does not measure:
 - the M7 track reservation
 - a scan shift simulation through every chain
 - a four-state Icarus run in which no control output is unknown after reset
+
+
+Revisions
+=========
+
+This document describes release 1.2, a functional change of ``csr_block`` only. Release
+1.1 has no ALARM_MASK (0x002C is unmapped and gets SLVERR), its ID reads 0x434A_0001,
+and its lane alarms are not masked. The interface document lists the differences at the
+ports.
