@@ -108,3 +108,17 @@ eco-change: $(ECO_FLOW)/5_change.odb
 eco-repair: $(ECO_FLOW)/5_eco_shift.odb
 eco-final: $(ECO_FLOW)/6_final.odb
 eco-gds: $(ECO_FLOW)/6_final.gds
+
+# SELF-TEST OF THE PATCH CHECK
+# The register list is checked against the netlists, so a list that misses a changed register
+# and one that names an unchanged register must each stop eco/patch.py.
+ECO_SELFTEST := $(ECO_BUILD)/selftest
+PATCH_INPUTS = --old $(ECO_FLOW)/released_synth.dump --new $(ECO_FLOW)/patched_synth.dump --db $(ECO_FLOW)/released.dump \
+  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $(ECO_SELFTEST)/edits.tcl --report $(ECO_SELFTEST)/report.txt
+
+.PHONY: eco-selftest
+eco-selftest: $(ECO_FLOW)/released_synth.dump $(ECO_FLOW)/patched_synth.dump $(ECO_FLOW)/released.dump
+	@mkdir -p $(ECO_SELFTEST) $(SELFTEST)
+	$(call expect_fail,eco-missing,$(PYTHON) eco/patch.py $(PATCH_INPUTS) --registers tests/cases/eco_registers_missing.txt,not listed)
+	$(call expect_fail,eco-extra,$(PYTHON) eco/patch.py $(PATCH_INPUTS) --registers tests/cases/eco_registers_extra.txt,keeps its next state)
+	@echo "eco-selftest: PASS (the patch check failed on both bad lists)"

@@ -14,7 +14,7 @@ TIE = re.compile(r"^TIE(HI|LO)")
 DRIVE = re.compile(r"x\d*(p\d+)?_ASAP7_75t_(L|R|SL)$")
 
 
-WIDTH = 256
+WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 
 
@@ -54,9 +54,42 @@ def read_functions(lib_dir):
     return functions, texts
 
 
+# Random values alone hardly ever hit a wide decode (an address compare, say). So each bus
+# takes, in a quarter of the vectors each, a small integer and its complement, which reach the
+# decodes of low addresses and counts.
+SMALL_BITS = 6
+BUS = re.compile(r"^(.*)\\?\[(\d+)\\?\](.*)$")
+bus_patterns = {}
+
+
+def random_bits(*key):
+    seed = hashlib.sha256(repr(key).encode()).digest()
+    value = 0
+    for block in range(WIDTH // 256):
+        value = (value << 256) | int.from_bytes(hashlib.sha256(seed + bytes([block])).digest(), "big")
+    return value & MASK
+
+
+def bus_of(key):
+    match = BUS.match(key[1])
+    if match is None:
+        return key, 0
+    rest = match.group(3) + ("/" + key[2] if key[0] == "state" else "")
+    return (key[0], match.group(1), rest), int(match.group(2))
+
+
 def leaf_value(key):
-    digest = hashlib.sha256(repr(key).encode()).digest()
-    return int.from_bytes(digest, "big") & MASK
+    bus, bit = bus_of(key)
+    if bus not in bus_patterns:
+        mode = [random_bits("mode", bus, half) for half in (0, 1)]
+        small = mode[0] & ~mode[1] & MASK
+        complement = mode[0] & mode[1]
+        digits = [random_bits("small", bus, position) for position in range(SMALL_BITS)]
+        bus_patterns[bus] = (small, complement, digits)
+    small, complement, digits = bus_patterns[bus]
+    plain = random_bits("leaf", key) & ~(small | complement)
+    digit = digits[bit] if bit < SMALL_BITS else 0
+    return (plain | (digit & small) | (~digit & complement)) & MASK
 
 
 def function_of(master):
