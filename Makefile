@@ -83,6 +83,7 @@ signoff: gds eco-gds
 	eco=$$!; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k -f eco/checks.mk views own-checks || status=1; \
+	$(MAKE) eco-selftest || status=1; \
 	wait $$release || status=1; \
 	tail -n 40 $(BUILD)/signoff/full.log; \
 	wait $$eco || status=1; \

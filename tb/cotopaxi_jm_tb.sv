@@ -513,6 +513,96 @@ module cotopaxi_jm_tb;
     end
   end
 
+`ifdef CJM_MACRO_PINS
+  // CAPTURE MACRO ENABLES
+  // A capture macro may be enabled only in a cycle with a word write, a read by the FFT
+  // load or a read by the control port. The bench rules of the sign-off forbid references
+  // into dut, so this check is built only with +define+CJM_MACRO_PINS, outside sign-off.
+  // A netlist flattened from the RTL, as the sign-off builds it for mutants, names each
+  // macro by its RTL path as one escaped identifier (+define+CJM_FLAT_NETLIST). The
+  // sign-off's gate simulation of the synthesized netlist adds a u_ prefix to that name
+  // (+define+CJM_GATE_NETLIST). Both names are the sign-off's own and may change with it.
+  logic [3:0] capture_ce;
+  logic [3:0] capture_we;
+
+`ifdef CJM_GATE_NETLIST
+  assign capture_ce = {dut.\u_u_capture3.u_ram.u_macro .ce_in, dut.\u_u_capture2.u_ram.u_macro .ce_in,
+                       dut.\u_u_capture1.u_ram.u_macro .ce_in, dut.\u_u_capture0.u_ram.u_macro .ce_in};
+  assign capture_we = {dut.\u_u_capture3.u_ram.u_macro .we_in, dut.\u_u_capture2.u_ram.u_macro .we_in,
+                       dut.\u_u_capture1.u_ram.u_macro .we_in, dut.\u_u_capture0.u_ram.u_macro .we_in};
+`elsif CJM_FLAT_NETLIST
+  assign capture_ce = {dut.\u_capture3.u_ram.u_macro .ce_in, dut.\u_capture2.u_ram.u_macro .ce_in,
+                       dut.\u_capture1.u_ram.u_macro .ce_in, dut.\u_capture0.u_ram.u_macro .ce_in};
+  assign capture_we = {dut.\u_capture3.u_ram.u_macro .we_in, dut.\u_capture2.u_ram.u_macro .we_in,
+                       dut.\u_capture1.u_ram.u_macro .we_in, dut.\u_capture0.u_ram.u_macro .we_in};
+`else
+  assign capture_ce = {dut.u_capture3.u_ram.u_macro.ce_in, dut.u_capture2.u_ram.u_macro.ce_in,
+                       dut.u_capture1.u_ram.u_macro.ce_in, dut.u_capture0.u_ram.u_macro.ce_in};
+  assign capture_we = {dut.u_capture3.u_ram.u_macro.we_in, dut.u_capture2.u_ram.u_macro.we_in,
+                       dut.u_capture1.u_ram.u_macro.we_in, dut.u_capture0.u_ram.u_macro.we_in};
+`endif
+
+  // Read windows, from the ports
+  // A control-port read of lane n's window runs from its AR to its R handshake. The FFT
+  // load reads the lane of a START within 400 core cycles of the START's W handshake.
+  // Handshakes are seen where the bench drives the port, 0.3 ns after a clk_cfg falling
+  // edge, ahead of the rising edge that takes them.
+  bit          capture_read_open [4];
+  real         fft_read_until [4] = '{-1.0, -1.0, -1.0, -1.0};
+  bit          write_address_seen;
+  bit          write_data_seen;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+
+  always begin
+    @(negedge clk_cfg);
+    #(0.3);
+    if (s_axi_rvalid && s_axi_rready) begin
+      for (int n = 0; n < 4; n++) capture_read_open[n] = 1'b0;
+    end
+    if (s_axi_arvalid && s_axi_arready && s_axi_araddr[15:12] >= 4'hA && s_axi_araddr[15:12] <= 4'hD) begin
+      capture_read_open[s_axi_araddr[13:12] ^ 2'b10] = 1'b1;
+    end
+    if (!rst_cfg_n) begin
+      write_address_seen = 1'b0;
+      write_data_seen = 1'b0;
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      write_address_seen = 1'b1;
+      write_address = s_axi_awaddr;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      write_data_seen = 1'b1;
+      write_data = s_axi_wdata;
+    end
+    if (write_address_seen && write_data_seen) begin
+      if (write_address[15:2] == ADDR_FFT_CTRL[15:2] && write_data[8]) fft_read_until[write_data[1:0]] = $realtime + 400.0 * period_ns;
+      write_address_seen = 1'b0;
+      write_data_seen = 1'b0;
+    end
+  end
+
+  // The enables are judged from the fourth core cycle after the core reset.
+  int core_running_cycles = 0;
+  int capture_enable_errors = 0;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      core_running_cycles <= 0;
+    end else begin
+      if (core_running_cycles < 4) core_running_cycles <= core_running_cycles + 1;
+      for (int n = 0; n < 4; n++) begin
+        if (reset_watch && core_running_cycles >= 4 && capture_ce[n] === 1'b1 && capture_we[n] !== 1'b1 &&
+            !capture_read_open[n] && $realtime > fft_read_until[n]) begin
+          if (capture_enable_errors < 4) fail($sformatf("capture macro %0d enabled with no read or word write", n));
+          else errors++;
+          capture_enable_errors++;
+        end
+      end
+    end
+  end
+`endif
+
   // POWER-UP
   task automatic power_up();
     logic [31:0] data;
@@ -1700,12 +1790,12 @@ module cotopaxi_jm_tb;
     bounds_default();
   endtask
 
-  // Keeps the snapshot toggle at 1 after the phase's own strobe. The extra strobe is
-  // given while the lanes are idle, so its tag lands on the first word.
+  // Leaves the snapshot toggle at 'level' after the phase's own strobe. The extra strobe
+  // is given while the lanes are idle, so its tag lands on the first word.
   bit parity_strobe;
 
-  task automatic strobe_parity();
-    parity_strobe = strobes_sent % 2 == 1;
+  task automatic strobe_parity(bit level);
+    parity_strobe = strobes_sent % 2 == int'(level);
     if (parity_strobe) begin
       while ($realtime - last_strobe_time < 100.0 * period_ns) #(1.0);
       pulse_strobe();
@@ -1720,10 +1810,10 @@ module cotopaxi_jm_tb;
     write_reg(ADDR_LANE_EN, 32'hF);
   endtask
 
-  // Starts a phase with every lane a member and the snapshot toggle at 1.
-  task automatic reset_phase_start();
+  // Starts a phase with every lane a member and the snapshot toggle at 'level'.
+  task automatic reset_phase_start(bit level = 1);
     drain();
-    strobe_parity();
+    strobe_parity(level);
     clear_all_hist();
     write_reg(ADDR_FAULT, 32'h1FFFF);
     labels_restart();
@@ -1903,11 +1993,9 @@ module cotopaxi_jm_tb;
   endtask
 
   task automatic core_reset_phase();
-    logic [31:0] data;
     real assert_time;
     real program_time;
     int guard;
-    int tag_word;
     reset_phase_start();
     // Registers away from their reset values, and a transform running, when the reset hits.
     write_reg(ADDR_ALARM_EN, 32'h1F);
@@ -1961,22 +2049,94 @@ module cotopaxi_jm_tb;
     none_before[1] = program_time;
     check_labels(0, "core reset");
     check_labels(1, "core reset");
-    for (int n = 0; n < 4; n++) begin
-      tag_word = -1;
-      for (int k = phase_first[n]; k < word_count[n]; k++) begin
-        if (word_tag[n][k] && word_time[n][k] > program_time) begin
-          tag_word = k;
-          break;
-        end
-      end
-      for (int s = 0; s < 1024; s += 97) begin
-        read_reg(ADDR_CAPTURE + 16'(n * 16'h1000) + 16'(4 * s), data);
-        if (tag_word < 0 || data !== 32'(word_vote[n][tag_word + s])) begin
-          fail($sformatf("core reset: capture lane %0d sample %0d = 0x%08h, expected 0x%08h", n, s, data,
-                         (tag_word < 0) ? 0 : 32'(word_vote[n][tag_word + s])));
-        end
+    for (int n = 0; n < 4; n++) check_tagged_capture(n, program_time, "core reset");
+  endtask
+
+  // A capture armed with START_ON_TAG = 1 must hold the labels from lane n's first word
+  // tagged after 'after'.
+  task automatic check_tagged_capture(int n, real after, string label);
+    logic [31:0] data;
+    int tag_word;
+    tag_word = -1;
+    for (int k = phase_first[n]; k < word_count[n]; k++) begin
+      if (word_tag[n][k] && word_time[n][k] > after) begin
+        tag_word = k;
+        break;
       end
     end
+    for (int s = 0; s < 1024; s += 97) begin
+      read_reg(ADDR_CAPTURE + 16'(n * 16'h1000) + 16'(4 * s), data);
+      checks++;
+      if (tag_word < 0 || data !== 32'(word_vote[n][tag_word + s])) begin
+        fail($sformatf("%s: capture lane %0d sample %0d = 0x%08h, expected 0x%08h", label, n, s, data,
+                       (tag_word < 0) ? 0 : 32'(word_vote[n][tag_word + s])));
+      end
+    end
+  endtask
+
+  // FIRST STROBE AFTER A RESET
+  // The snapshot toggle crosses into each lane through a synchronizer that no reset
+  // clears. The first strobe after a lane reset is given with the toggle at 0, or at 1
+  // after a strobe during the reset, which is counted but tags no word of that lane.
+  task automatic lane_reset_strobe_phase(int lane, bit strobe_in_reset);
+    string label;
+    logic [31:0] count;
+    real release_time;
+    label = $sformatf("lane %0d reset%s", lane, strobe_in_reset ? " with a strobe" : "");
+    reset_phase_start(0);
+    wait_words(20);
+    read_reg(ADDR_SNAP_COUNT, count);
+    if (strobe_in_reset) while ($realtime - last_strobe_time < 100.0 * period_ns) #(1.0);
+    rst_lane_n[lane] = 1'b0;
+    if (strobe_in_reset) begin
+      pulse_strobe();
+      last_strobe_time = $realtime;
+      strobes_sent++;
+      #(10.0);
+    end else begin
+      #(7.9);
+    end
+    rst_lane_n[lane] = 1'b1;
+    release_time = $realtime;
+    wait_words(60);
+    check_reg(ADDR_SNAP_COUNT, count + strobe_in_reset);
+    check_fault(32'hA << (4 * lane), 32'hBBBB, label);
+    check_lane_status((16'h1111 & ~(16'h1 << (4 * lane))) | (16'h8 << (4 * lane)), 16'hDDDD, label);
+    write_reg(ADDR_CAP_CTRL, 32'h4F);
+    strobe_all();
+    wait_words(1040);
+    check_reg(ADDR_SNAP_COUNT, count + strobe_in_reset + 1);
+    check_reg(ADDR_CAP_STATUS, 32'hF0, 32'hFF);
+    check_lane_status(16'h1111, 16'hDDDD, {label, ", first strobe"});
+    drain();
+    for (int n = 0; n < 4; n++) check_tagged_capture(n, release_time, {label, ", first strobe"});
+  endtask
+
+  // Traffic goes on through the core reset, with the toggle at 0 before it.
+  task automatic core_reset_strobe_phase();
+    string label;
+    real program_time;
+    label = "core reset, toggle at 0";
+    reset_phase_start(0);
+    wait_words(20);
+    rst_core_n = 1'b0;
+    #(9.7);
+    rst_core_n = 1'b1;
+    strobes_sent = 0;
+    read_at_release(ADDR_SNAP_COUNT, 0, label);
+    program_resets_config();
+    write_reg(ADDR_CAP_CTRL, 32'h4F);
+    program_time = $realtime;
+    wait_words(200);
+    check_reg(ADDR_CAP_STATUS, 32'h0F, 32'hFF);
+    check_lane_status(16'h8888, 16'hDDDD, label);
+    strobe_all();
+    wait_words(1040);
+    check_reg(ADDR_SNAP_COUNT, 1);
+    check_reg(ADDR_CAP_STATUS, 32'hF0, 32'hFF);
+    check_lane_status(16'h1111, 16'hDDDD, {label, ", first strobe"});
+    drain();
+    for (int n = 0; n < 4; n++) check_tagged_capture(n, program_time, {label, ", first strobe"});
   endtask
 
   // Lane 1 and the core in reset together, released in either order.
@@ -2088,9 +2248,14 @@ module cotopaxi_jm_tb;
     write_reg(ADDR_HIST_EN, 32'h1F);
     write_reg(ADDR_LANE_EN, 32'hF);
     for (int lane = 0; lane < 4; lane++) lane_reset_phase(lane);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_reset_strobe_phase(lane, 0);
+      lane_reset_strobe_phase(lane, 1);
+    end
     short_lane_reset_phase();
     cfg_reset_phase();
     core_reset_phase();
+    core_reset_strobe_phase();
     overlap_phase(1);
     overlap_phase(0);
     stopped_clock_phase();
@@ -2308,6 +2473,7 @@ module cotopaxi_jm_tb;
     for (int i = 0; i < 256; i++) write_reg(ADDR_TWIDDLE + 16'(4 * i), twiddle_word[i]);
     fft_vector_case("tones", 1);
     fft_vector_case("peak_stage", 2);
+    start_while_busy(2, 1);
     // One capture taken from lane traffic, with the Hann table still loaded.
     lanes_plain(0);
     lane_freq_base[0] = 1000;
@@ -2337,6 +2503,50 @@ module cotopaxi_jm_tb;
     check_spectrum("tones from lane 0");
     check_hist_exact(0, "tones lane 0");
     check_untagged_capture();
+  endtask
+
+  // START WHILE BUSY
+  // The last transform is run again on the same capture. A START of another lane during
+  // the load and one of the same lane in a later stage are refused, and the transform
+  // must end as the undisturbed one did. FFT_CYCLES must go on counting across each
+  // refused START, and done must not come late.
+  task automatic start_while_busy(int lane, int other);
+    logic [31:0] data;
+    logic [31:0] running;
+    logic [31:0] cycles;
+    real start_time;
+    real elapsed;
+    int guard;
+    read_reg(ADDR_FFT_CYCLES, cycles);
+    start_time = $realtime;
+    write_reg(ADDR_FFT_CTRL, 32'h100 | lane);
+    wait_core(150);
+    read_reg(ADDR_FFT_CYCLES, running);
+    write_expect(ADDR_FFT_CTRL, 32'h100 | other, 4'hF, RESP_SLVERR);
+    check_reg(ADDR_FFT_CTRL, lane);
+    read_reg(ADDR_FFT_STATUS, data);
+    if (data[1:0] !== 2'b01) fail($sformatf("START while busy: FFT_STATUS = 0x%08h after the refused START", data));
+    read_reg(ADDR_FFT_CYCLES, data);
+    if (data <= running) fail($sformatf("START while busy: FFT_CYCLES %0d, then %0d after the refused START", running, data));
+    wait_core(1200);
+    read_reg(ADDR_FFT_CYCLES, running);
+    write_expect(ADDR_FFT_CTRL, 32'h100 | lane, 4'hF, RESP_SLVERR);
+    check_reg(ADDR_FFT_CTRL, lane);
+    read_reg(ADDR_FFT_CYCLES, data);
+    if (data <= running) fail($sformatf("START while busy: FFT_CYCLES %0d, then %0d after the refused START", running, data));
+    guard = 0;
+    do begin
+      read_reg(ADDR_FFT_STATUS, data);
+      guard++;
+    end while (data[0] && guard < 1000);
+    elapsed = ($realtime - start_time) / period_ns;
+    if (data[1:0] !== 2'b10) fail($sformatf("START while busy: FFT_STATUS = 0x%08h", data));
+    if (data[12:8] !== 5'(ref_exponent)) fail($sformatf("START while busy: EXPONENT = %0d, expected %0d", data[12:8], ref_exponent));
+    check_reg(ADDR_FFT_CYCLES, cycles);
+    checks++;
+    if (elapsed > cycles + 100.0) fail($sformatf("START while busy: done %0.0f cycles after START, FFT_CYCLES %0d", elapsed, cycles));
+    $display("START while busy: done %0.0f cycles after START, FFT_CYCLES %0d", elapsed, cycles);
+    check_spectrum("START while busy", 4);
   endtask
 
   // With START_ON_TAG = 0 a capture starts at the next sample after ARM. Lane 1 sends
