@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working
 concrete cases through it. Each row is a fault shown by a
 failing case, and the plan was changed as stated. DR-13 to DR-18 came from a second
-review of the changed plan. The status column gives the state of the covering test or
+review of the changed plan. DR-19 is the review of the release 1.2 change, worked by a
+reviewer who had only the change request and its plan. The status column gives the state of the covering test or
 run. Bench results are from the sign-off bench on the RTL of the commit that last
 changed this table.
 
@@ -188,3 +189,27 @@ changed this table.
        popped its tagged word, timed out, been disabled or stalled.
      - test=strobe
      - test=strobe passes on the RTL; model test passes
+   * - DR-19
+     - medium
+     - Release 1.2 (ALARM_MASK). Faults found in the plan:
+
+       - A write of 0x002C with WSTRB = 0001 covers every stored bit, yet the request
+         says 0x002C no longer gets SLVERR.
+       - The changed-register list of the ECO was written by hand, so a register whose
+         next state changes (a read mux bit, the unmapped flag) could be left out, and the
+         plan named no equivalence check of the ECO's database.
+       - Reset against load of the mask in the EXEC cycle of its write was not ordered.
+       - A planned lane reset also sets DISC on its first locked word, and unmasking before
+         FAULT is cleared raises the alarm, so the procedure was not safe as written.
+
+       Cases worked without a fault: a mask write in the cycle a fault sets, a FAULT clear
+       in the same cycle as a fault pulse, a clear and a mask write in succession (they
+       cannot meet in one cycle), and a reset of either clock domain alone.
+     - The WSTRB rule of every register holds at 0x002C (partial strobe: SLVERR, no
+       change). ``eco/patch.py`` checks the list against both netlists (simulation and
+       z3) and stops on a missing or an unchanged register, and the ECO's sign-off runs
+       equivalence against the patched netlist. The core reset is the first branch of the
+       mask register. The interface document tells software to mask RESET and DISC for a
+       planned reset and to clear FAULT before unmasking.
+     - test=alarmmask, test=axi; ``make eco-selftest``; sign-off equiv of the ECO
+     - test=alarmmask and test=axi pass on the patched RTL; eco-selftest fails on both bad lists

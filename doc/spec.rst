@@ -1223,6 +1223,54 @@ The stitched design has 10,689 scan flops: 7,212 in clk_core, 847 in each rclk d
 (runs/layout_first_pass.rst).
 
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is built as a functional ECO on the signed-off database of release 1.1, whose RTL
+and flow stay as they are, so that ``make`` still rebuilds that database. The RTL change is
+``eco/rtl.patch`` and the testbench change ``eco/tb.patch``. Both are applied to a copy under
+``build/eco/src``, and the patched copy is synthesized with the settings of release 1.1. That
+netlist is the equivalence reference of the ECO's sign-off configuration
+(``signoff/cotopaxi_jm_eco.toml``).
+
+Changed logic
+-------------
+
+``eco/patch.py`` compares the released and the patched netlists register by register. Each
+net is simulated on 1,024 vectors, in half of which every bus carries a small integer or its
+complement, so that address decodes such as 0x002C are reached. The list of changed registers
+in ``eco/registers.txt`` must name exactly the registers whose next state differs. A listed
+register that simulation does not tell apart is proved different by z3, and an unlisted one
+that differs stops the stage. The list holds the four ALARM_MASK flops and the write select
+``cmd_sel[10]``, which are new, and ``alarm[3:0]``, ``cmd_rdata[3:0]`` and ``cmd_bad``.
+
+The fan-in cone of each listed register is copied from the patched netlist into the routed
+database. A net of the cone is taken from the database instead wherever the released netlist
+has a net that z3 proves equal and whose driver is still in the database. Buffers are not
+copied, since the timing repair after the change buffers where it has to. The released cones
+of the rewired registers lose every gate that then drives nothing.
+
+Read path
+---------
+
+Release 1.1's worst setup path runs from ``cmd_unit[0]`` through the EXEC and WAIT response
+mux to ``resp_rdata[18]`` (+0.4 ps at SS). ALARM_MASK is read through the register read mux of
+the DECODE stage, which loads ``cmd_rdata``, so the response mux keeps its inputs and depth and
+``resp_rdata`` is not in the list of changed registers. The read mux gains one input in bits
+3 to 0. The change stage reports the worst paths into ``cmd_rdata``, ``resp_rdata`` and
+``alarm`` before and after the change.
+
+Placement, scan and routing
+---------------------------
+
+- Fill is removed, each new cell is placed at the centre of the cells that it connects to, and
+  only new cells move in legalization. Fill is placed again at the end.
+- The new flops are scan flops on the clock leaf net of ``alarm[0]``. They join the clk_core
+  chain with the nearest flop, after that flop, and the chain list is written again with them.
+- Every net of a new or moved cell and every net that gained or lost a pin loses its wires,
+  and only those nets are routed again. The timing sessions of release 1.1 follow: functional
+  repair at both corners, shift-mode hold one corner a session, and a functional check after it.
+
 Verification plan
 =================
 

@@ -310,6 +310,41 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+puts "ECO change: [llength $eco_cells] cells added ([llength $eco_flops] flops), [llength $removed] removed, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/change_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+# An ECO route can stop with DRT-1231 on a pin that the change did not touch. The nets on that
+# pin's cell then lose their wires too and the route runs again, three times at most.
+set_thread_count $threads
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not} "$route_log\n$message"]
+  if {![llength $pins] || $attempt > 3} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set touched [$net getName] $net
+    }
+    puts "DRT-1231 on $pin: the nets of [$inst getName] lose their wires"
+  }
+  global_route -end_incremental
+}
+set violations [detailed_route_num_drvs]
 set report [open $reports/change_summary.txt w]
 puts $report "cells added: [llength $eco_cells] ([llength $eco_flops] flops)"
 puts $report "cells removed: [llength $removed]"
@@ -321,14 +356,6 @@ foreach name [lsort [dict keys $touched]] {
   puts $report "  net $name"
 }
 close $report
-puts "ECO change: [llength $eco_cells] cells added ([llength $eco_flops] flops), [llength $removed] removed, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/change_congestion.rpt
-global_connect
-
-# DETAILED ROUTE
-set_thread_count $threads
-detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
 write_db $flow_build/5_change.odb
 extract_and_annotate $flow_build/5_change.spef $flow_corners
 report_read_paths $reports/change_read_paths_after.rpt
