@@ -94,4 +94,4 @@ signoff: gds eco-gds
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (see above)"; fi; exit $$status
 
 # The read-back self-test runs on the hand-off views, which come from the ECO's database.
-own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-selftest
+own-checks: model fourstate macro-enable gray-bus clock-report vt-share scan-shift check-floorplan check-selftest

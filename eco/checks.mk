@@ -13,6 +13,8 @@ OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: own-checks check-floorplan fourstate model
 
+MACRO_ENABLE_SOURCES := --rtl $(BUILD)/src/rtl --tb $(BUILD)/src/tb --design eco/design.json
+
 include flow/views.mk
 include scripts/checks.mk
 
@@ -30,4 +32,4 @@ model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 
 # The own checks' self-test runs with release 1.1's checks, since the scripts are the same.
-own-checks: model fourstate gray-bus clock-report vt-share scan-shift check-floorplan check-views-selftest
+own-checks: model fourstate macro-enable gray-bus clock-report vt-share scan-shift check-floorplan check-views-selftest

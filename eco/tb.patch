@@ -19,7 +19,7 @@
  
 --- a/tb/cotopaxi_jm_tb.sv
 +++ b/tb/cotopaxi_jm_tb.sv
-@@ -1984,6 +1984,7 @@
+@@ -1988,6 +1988,7 @@
      check_reg(ADDR_ALARM_EN, 0);
      check_reg(ADDR_CM_THRESH, 32'hFFFF);
      check_reg(ADDR_SNAP_COUNT, 0);
@@ -27,7 +27,7 @@
      check_reg(ADDR_CAP_CTRL, 0);
      check_reg(ADDR_CAP_STATUS, 32'h0, 32'hFF);
      check_reg(ADDR_FFT_CTRL, 0);
-@@ -2799,7 +2800,7 @@
+@@ -2803,7 +2804,7 @@
      logic [31:0] earlier;
      logic [1:0] resp_w;
      logic [1:0] resp_r;
@@ -36,7 +36,7 @@
                                     16'h0800, 16'h1800, 16'h1FFC, 16'h4800, 16'h5FFC, 16'h8800, 16'h9FFC, 16'h0FFC};
      int cycles;
      // Reset values
-@@ -2814,6 +2815,7 @@
+@@ -2818,6 +2819,7 @@
      check_reg(ADDR_LANE_STATUS, 0);
      check_reg(ADDR_CM_THRESH, 32'hFFFF);
      check_reg(ADDR_SNAP_COUNT, 0);
@@ -44,7 +44,7 @@
      check_reg(ADDR_CAP_CTRL, 0);
      check_reg(ADDR_CAP_STATUS, 0);
      check_reg(ADDR_FFT_CTRL, 0);
-@@ -2826,6 +2828,7 @@
+@@ -2830,6 +2832,7 @@
      rw_field(ADDR_HIST_CFG, 32'h7_FFFF, 0, 0);
      rw_field(ADDR_HIST_EN, 32'h1F, 0, 0);
      rw_field(ADDR_ALARM_EN, 32'h1F, 0, 0);
@@ -52,7 +52,7 @@
      rw_field(ADDR_CM_THRESH, 32'hFFFF, 0, 32'hFFFF);
      rw_field(ADDR_CAP_CTRL, 32'h70, 32'hF, 0);
      rw_field(ADDR_FFT_CTRL, 32'h3, 32'h100, 0);
-@@ -3056,6 +3059,275 @@
+@@ -3060,6 +3063,455 @@
      write_reg(ADDR_HIST_EN, 0);
    endtask
  
@@ -223,6 +223,143 @@
 +    alarm_watch = 1;
 +  endtask
 +
++  // Presents a write with both channels and pulls rst_core_n, rst_cfg_n or both low 'offset'
++  // core cycles after the clk_cfg edge that raises AWREADY, then releases them. The slave is
++  // idle, so AWREADY rises on the first clk_cfg edge after the write is presented.
++  // A response on the first clk_cfg edge after the assertion is marked 'early'. Each reset
++  // port reaches the logic through a synchronizer flop, so that response may still precede
++  // the reset. A response on a later edge is marked 'late'.
++  task automatic write_with_reset(logic [15:0] addr, logic [31:0] data, int offset, bit core, bit cfg, string label,
++                                  output bit answered, output bit early, output bit late, output logic [1:0] resp);
++    real first_edge;
++    real edge_time;
++    answered = 0;
++    early = 0;
++    late = 0;
++    resp = 2'bxx;
++    first_edge = -1.0;
++    cfg_step();
++    s_axi_awaddr = addr;
++    s_axi_wdata = data;
++    s_axi_wstrb = 4'hF;
++    s_axi_awvalid = 1'b1;
++    s_axi_wvalid = 1'b1;
++    fork
++      begin
++        #(0.1 + (offset + 1) * period_ns);
++        if (core) rst_core_n = 1'b0;
++        if (cfg) rst_cfg_n = 1'b0;
++        @(posedge clk_cfg);
++        first_edge = $realtime;
++      end
++      begin
++        cfg_step();
++        if (!s_axi_awready || !s_axi_wready) fail($sformatf("%s: bench, write not taken on the expected edge", label));
++        for (int step = 0; step < 14; step++) begin
++          cfg_step();
++          if (step == 0) begin
++            s_axi_awvalid = 1'b0;
++            s_axi_wvalid = 1'b0;
++          end
++          if (s_axi_bvalid) begin
++            edge_time = $realtime - 0.2 - period_ns;
++            if (answered) begin
++              fail($sformatf("%s: a second response", label));
++            end else begin
++              answered = 1;
++              resp = s_axi_bresp;
++              if (first_edge > 0.0 && edge_time < first_edge + 0.05) early = 1;
++              else if (first_edge > 0.0) late = 1;
++            end
++          end
++        end
++      end
++    join
++    #(10.3);
++    rst_core_n = 1'b1;
++    #(2.1);
++    rst_cfg_n = 1'b1;
++  endtask
++
++  function automatic string answer_text(bit answered, bit early, logic [1:0] resp);
++    string text;
++    if (!answered) return "no response";
++    text = (resp === RESP_OKAY) ? "OKAY" : "SLVERR";
++    if (early) return {text, " on the first clk_cfg edge after the assertion"};
++    return {text, " on a later clk_cfg edge"};
++  endfunction
++
++  // A write of ALARM_MASK = 0x0 over 0xB, TIMEOUT set on every lane, with rst_core_n low from
++  // 'offset' core cycles after AWREADY rises. An answer on the first clk_cfg edge after the
++  // assertion may still be OKAY, later ones must be SLVERR. The reset value must win, and
++  // alarm[3:0] must stay low until TIMEOUT is recorded again after the reset.
++  task automatic mask_write_core_reset(int offset, bit cfg);
++    string label;
++    bit answered;
++    bit early;
++    bit late;
++    logic [1:0] resp;
++    label = $sformatf("core reset %0d cycles into a write of ALARM_MASK", offset);
++    if (cfg) label = {label, " with a clk_cfg reset"};
++    mask_step(4'hB, 5'h00, label);
++    alarm_quiet = 5'h0F;
++    write_with_reset(ADDR_ALARM_MASK, 32'h0, offset, 1'b1, cfg, label, answered, early, late, resp);
++    checks++;
++    if (cfg) begin
++      if (late) fail($sformatf("%s: answered %b while rst_cfg_n was asserted", label, resp));
++    end else if (!answered) begin
++      fail($sformatf("%s: no response", label));
++    end else if (resp !== RESP_SLVERR && !(early && resp === RESP_OKAY)) begin
++      fail($sformatf("%s: response %b, expected SLVERR", label, resp));
++    end
++    $display("alarmmask: %s: %s", label, answer_text(answered, early, resp));
++    read_at_release(ADDR_ALARM_MASK, 32'hF, label);
++    check_reg(ADDR_ALARM_EN, 0);
++    check_reg(ADDR_FAULT, 0);
++
++    // Mask 0xF at work again
++    write_reg(ADDR_ALARM_EN, 32'h1F);
++    alarm_quiet = '0;
++    alarm_watch = 0;
++    write_reg(ADDR_LANE_EN, 32'hF);
++    #(80.0);
++    check_fault(32'h4444, 32'h1FFFF, label);
++    alarm_expected = 5'h0F;
++    checks++;
++    if (alarm !== alarm_expected) fail($sformatf("%s: alarm = %b with TIMEOUT on every lane, expected 01111", label, alarm));
++    alarm_watch = 1;
++  endtask
++
++  // A write of ALARM_MASK = 0xF over 0x7, lane 2's RESET held, with rst_cfg_n low from 'offset'
++  // core cycles after AWREADY rises. Either value may stand, and alarm[2] must follow it.
++  task automatic mask_write_cfg_reset(int offset);
++    string label;
++    bit answered;
++    bit early;
++    bit late;
++    logic [1:0] resp;
++    logic [31:0] mask;
++    label = $sformatf("clk_cfg reset %0d cycles into a write of ALARM_MASK", offset);
++    mask_step(4'h7, 5'h10, label);
++    alarm_watch = 0;
++    alarm_quiet = 5'h0B;
++    write_with_reset(ADDR_ALARM_MASK, 32'hF, offset, 1'b0, 1'b1, label, answered, early, late, resp);
++    checks++;
++    if (late) fail($sformatf("%s: answered %b while rst_cfg_n was asserted", label, resp));
++    read_reg(ADDR_ALARM_MASK, mask);
++    checks++;
++    if (mask !== 32'h7 && mask !== 32'hF) fail($sformatf("%s: ALARM_MASK = 0x%08h, expected 0x7 or 0xF", label, mask));
++    if (early && resp === RESP_OKAY && mask !== 32'hF) fail($sformatf("%s: answered OKAY but ALARM_MASK = 0x%08h", label, mask));
++    alarm_expected = mask[3] ? 5'h14 : 5'h10;
++    wait_core(2);
++    alarm_quiet = '0;
++    checks++;
++    if (alarm !== alarm_expected) fail($sformatf("%s: alarm = %b with ALARM_MASK 0x%0h and lane 2 in reset", label, alarm, mask));
++    check_fault(32'h10800, 32'h1FFFF, label);
++    alarm_watch = 1;
++    $display("alarmmask: %s: %s, ALARM_MASK reads 0x%0h", label, answer_text(answered, early, resp), mask);
++  endtask
++
 +  task automatic test_alarmmask();
 +    logic [3:0] partial_strobes [5] = '{4'h0, 4'h1, 4'h7, 4'hE, 4'hB};
 +    logic [15:0] neighbours [11] = '{16'h0028, 16'h0024, 16'h003C, 16'h000C, 16'h006C, 16'h00AC, 16'h012C, 16'h022C,
@@ -286,6 +423,39 @@
 +    checks++;
 +    if (lead != alarm_lead) fail($sformatf("FAULT clear: alarm changed %0d core cycles before BVALID, %0d for ALARM_EN", lead, alarm_lead));
 +
++    // Planned reset of lane 1, unmasked before FAULT is cleared
++    // The alarm must rise within the unmask's write and fall within the clear's write.
++    mask_step(4'h5, 5'h10, "lane 1 reset");
++    rst_lane_n[1] = 1'b0;
++    #(11.3);
++    rst_lane_n[1] = 1'b1;
++    wait_words(60);
++    check_fault(32'h100A0, 32'h1FFFF, "lane 1 reset");
++    mask_step(4'hF, 5'h12, "lane 1 reset, unmasked before the clear");
++    wait_core(20);
++    alarm_step(ADDR_FAULT, 32'hA0, 5'h10, "lane 1 reset, FAULT cleared after the unmask", lead);
++    checks++;
++    if (lead != alarm_lead) fail($sformatf("lane 1 FAULT clear: alarm changed %0d core cycles before BVALID, %0d for ALARM_EN", lead, alarm_lead));
++
++    // RESET masked, lane 0 in a planned reset and lane 3 reset beside it
++    mask_step(4'h7, 5'h10, "lanes 0 and 3 in reset");
++    alarm_quiet = 5'h0F;
++    rst_lane_n[0] = 1'b0;
++    wait_core(30);
++    check_fault(32'h10008, 32'h1FFFF, "lane 0 in reset");
++    rst_lane_n[3] = 1'b0;
++    wait_core(30);
++    check_fault(32'h18008, 32'h1FFFF, "lanes 0 and 3 in reset");
++    alarm_quiet = '0;
++    mask_step(4'hF, 5'h19, "lanes 0 and 3 in reset, RESET unmasked");
++    mask_step(4'h5, 5'h10, "lanes 0 and 3 in reset, DISC masked for the release");
++    rst_lane_n[0] = 1'b1;
++    rst_lane_n[3] = 1'b1;
++    wait_words(60);
++    check_fault(32'h1A00A, 32'h1FFFF, "lanes 0 and 3 released");
++    write_reg(ADDR_FAULT, 32'hFFFF);
++    mask_step(4'hF, 5'h10, "lanes 0 and 3 released");
++
 +    // clk_cfg reset with RESET masked and held
 +    mask_step(4'h7, 5'h10, "clk_cfg reset");
 +    rst_lane_n[2] = 1'b0;
@@ -297,6 +467,10 @@
 +    check_reg(ADDR_ALARM_MASK, 32'h7);
 +    check_fault(32'h10800, 32'h1FFFF, "clk_cfg reset");
 +    mask_step(4'hF, 5'h14, "clk_cfg reset, RESET unmasked");
++
++    // clk_cfg reset with a write of ALARM_MASK in flight
++    for (int offset = 0; offset < 6; offset++) mask_write_cfg_reset(offset);
++    mask_step(4'hF, 5'h14, "clk_cfg resets in writes, RESET unmasked");
 +    alarm_watch = 0;
 +    rst_lane_n[2] = 1'b1;
 +    wait_words(40);
@@ -323,12 +497,18 @@
 +    check_fault(32'h4444, 32'h1FFFF, "core reset, lanes enabled and silent");
 +    checks++;
 +    if (alarm !== 5'h0F) fail($sformatf("core reset: alarm = %b with TIMEOUT on every lane, expected 01111", alarm));
++
++    // Core reset with a write of ALARM_MASK = 0x0 in flight
++    alarm_expected = 5'h0F;
++    alarm_watch = 1;
++    for (int offset = 0; offset < 6; offset++) mask_write_core_reset(offset, 1'b0);
++    mask_write_core_reset(3, 1'b1);
 +  endtask
 +
    // WATCHDOG
    initial begin
      #(150000.0);
-@@ -3186,5 +3458,14 @@
+@@ -3190,5 +3642,14 @@
        finish_run();
      end
    end

@@ -38,3 +38,12 @@ scan-shift: $(SCAN_SHIFT_ODB)
 	  || { echo "scan_shift: FAIL"; exit 1; }
 	set -o pipefail; $(PYTHON) scripts/scan_shift/run.py --netlist $(CHECKS)/scan_shift/netlist.v --chains $(SCAN_CHAINS) \
 	  --out $(CHECKS)/scan_shift --threads $(SCAN_SHIFT_THREADS) | tee $(CHECKS)/scan_shift.rpt
+
+# CAPTURE MACRO ENABLES
+# The RTL testbench with its check on the capture macros' ce_in, which sign-off cannot build.
+MACRO_ENABLE_SOURCES ?= --rtl rtl
+.PHONY: macro-enable
+macro-enable:
+	@mkdir -p $(CHECKS)/macro_enable
+	set -o pipefail; scripts/macro_enable/run.sh $(MACRO_ENABLE_SOURCES) --out $(CHECKS)/macro_enable \
+	  | tee $(CHECKS)/macro_enable/macro_enable.rpt

@@ -11,6 +11,7 @@ SELFTEST := $(BUILD)/selftest
 #   scan-shift    a chain list with one flop moved to the next chain
 #   floorplan     the floorplan database, before the flops are swapped for scan flops
 #   fourstate     an RTL copy whose write-response valid is left out of the reset
+#   macro-enable  an RTL copy whose capture macro enable is stuck at 1
 define expect_fail
 	@echo "self-test: $(1)"
 	@set -o pipefail; if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -32,4 +33,8 @@ check-selftest: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_place.odb $(FLOW_B
 	sed -i '0,/^      bvalid <= 1.b0;$$/s//      bvalid <= bvalid;/' $(SELFTEST)/rtl/axil_slave.sv
 	grep -q '^      bvalid <= bvalid;$$' $(SELFTEST)/rtl/axil_slave.sv
 	$(call expect_fail,fourstate,tests/fourstate/run.sh --rtl $(SELFTEST)/rtl --out $(SELFTEST)/fourstate,FOURSTATE FAIL)
+	rm -rf $(SELFTEST)/macro_enable_rtl && cp -r rtl $(SELFTEST)/macro_enable_rtl
+	sed -i 's/^  assign ram_enable = fft_rd_en | csr_rd_en | word_write;$$/  assign ram_enable = 1'\''b1 | word_write;/' $(SELFTEST)/macro_enable_rtl/capture_buf.sv
+	grep -q "^  assign ram_enable = 1'b1 | word_write;$$" $(SELFTEST)/macro_enable_rtl/capture_buf.sv
+	$(call expect_fail,macro-enable,scripts/macro_enable/run.sh --rtl $(SELFTEST)/macro_enable_rtl --out $(SELFTEST)/macro_enable,macro_enable: FAIL.*capture macro)
 	@echo "check-selftest: PASS (every own check failed on its bad input)"

@@ -584,6 +584,7 @@ module cotopaxi_jm_tb;
 
   // The enables are judged from the fourth core cycle after the core reset.
   int core_running_cycles = 0;
+  int capture_enable_cycles = 0;
   int capture_enable_errors = 0;
 
   always @(negedge clk_core) begin
@@ -591,6 +592,7 @@ module cotopaxi_jm_tb;
       core_running_cycles <= 0;
     end else begin
       if (core_running_cycles < 4) core_running_cycles <= core_running_cycles + 1;
+      if (reset_watch && core_running_cycles >= 4) capture_enable_cycles <= capture_enable_cycles + 1;
       for (int n = 0; n < 4; n++) begin
         if (reset_watch && core_running_cycles >= 4 && capture_ce[n] === 1'b1 && capture_we[n] !== 1'b1 &&
             !capture_read_open[n] && $realtime > fft_read_until[n]) begin
@@ -601,6 +603,8 @@ module cotopaxi_jm_tb;
       end
     end
   end
+
+  final $display("capture macro enables: %0d core cycles judged, %0d out of turn", capture_enable_cycles, capture_enable_errors);
 `endif
 
   // POWER-UP
