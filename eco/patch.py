@@ -152,51 +152,30 @@ class Prover:
         return self.symbols.setdefault(key, f"s{len(self.symbols)}")
 
     def cone(self, netlist, tag, net, lines, declared, defined):
-        stack = [net]
-        while stack:
-            current = stack[-1]
+        for current, inputs in netlist.cone_order(net, defined):
             name = self.symbol((tag, current))
-            if name in defined:
-                stack.pop()
-                continue
-            driver = netlist.driver.get(current)
-            leaf = None
-            if current in netlist.port_of_net:
-                leaf = ("port", netlist.port_of_net[current])
-            elif driver is None:
-                leaf = ("undriven", tag, current)
-            elif SEQUENTIAL.match(netlist.master[driver[0]]):
-                leaf = ("state",) + driver
-            if leaf is not None:
-                variable = self.symbol(leaf)
+            master = netlist.master[netlist.driver[current][0]] if current in netlist.driver else ""
+            if inputs:
+                scope = {pin: self.symbol((tag, input_net)) for pin, input_net in inputs.items()}
+                text = self.texts[master][netlist.driver[current][1]]
+                lines.append(f"(define-fun {name} () Bool {smt_expression(text, scope)})")
+            elif master.startswith("TIEHI") or master.startswith("TIELO"):
+                lines.append(f"(define-fun {name} () Bool {'true' if master.startswith('TIEHI') else 'false'})")
+            else:
+                variable = self.symbol(netlist.leaf_key(current, tag))
                 if variable not in declared:
                     lines.append(f"(declare-const {variable} Bool)")
                     declared.add(variable)
                 lines.append(f"(define-fun {name} () Bool {variable})")
-            elif netlist.master[driver[0]].startswith("TIEHI"):
-                lines.append(f"(define-fun {name} () Bool true)")
-            elif netlist.master[driver[0]].startswith("TIELO"):
-                lines.append(f"(define-fun {name} () Bool false)")
-            else:
-                inst, pin = driver
-                inputs = {input_pin: input_net for input_pin, input_net in netlist.pins[inst].items() if input_pin != pin}
-                missing = [input_net for input_net in inputs.values() if self.symbol((tag, input_net)) not in defined]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                scope = {input_pin: self.symbol((tag, input_net)) for input_pin, input_net in inputs.items()}
-                lines.append(f"(define-fun {name} () Bool {smt_expression(self.texts[netlist.master[inst]][pin], scope)})")
-            defined.add(name)
-            stack.pop()
+            defined.add(current)
         return self.symbol((tag, net))
 
     # True when proved equal, False when proved different, None when undecided.
     def equal(self, first, first_net, second, second_net):
         lines = []
         declared = set()
-        defined = set()
-        a = self.cone(first, "a", first_net, lines, declared, defined)
-        b = self.cone(second, "b", second_net, lines, declared, defined)
+        a = self.cone(first, "a", first_net, lines, declared, set())
+        b = self.cone(second, "b", second_net, lines, declared, set())
         lines.append(f"(assert (not (= {a} {b})))")
         lines.append("(check-sat)")
         self.calls += 1
@@ -244,124 +223,65 @@ class Netlist:
         self.value_of = {}
         self.functions = {}
 
-    # Nets are compared by function: random values on every port, register and macro output,
-    # shared by both netlists, and each gate evaluated from its Liberty function.
-    def value(self, net):
+    # Inputs of the gate that drives a net; none for a port, a register or macro output, a tie
+    # or an undriven net.
+    def gate_inputs(self, net):
+        if net in self.port_of_net or net not in self.driver:
+            return {}
+        inst, pin = self.driver[net]
+        master = self.master[inst]
+        if SEQUENTIAL.match(master) or TIE.match(master):
+            return {}
+        return {name: input_net for name, input_net in self.pins[inst].items() if name != pin}
+
+    # The nets of a fan-in cone, each after the inputs of its gate. The caller marks each net
+    # done before the next one is asked for.
+    def cone_order(self, net, done):
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.value_of:
+            if current in done:
                 stack.pop()
                 continue
-            if current in self.port_of_net:
-                result = leaf_value(("port", self.port_of_net[current]))
-            elif current not in self.driver:
-                result = leaf_value(("undriven", current))
-            else:
-                inst, pin = self.driver[current]
-                master = self.master[inst]
-                if SEQUENTIAL.match(master):
-                    result = leaf_value(("state", inst, pin))
-                elif master.startswith("TIEHI"):
-                    result = MASK
-                elif master.startswith("TIELO"):
-                    result = 0
-                else:
-                    inputs = {name: input_net for name, input_net in self.pins[inst].items() if name != pin}
-                    missing = [input_net for input_net in inputs.values() if input_net not in self.value_of]
-                    if missing:
-                        stack.extend(missing)
-                        if len(stack) > 200000:
-                            raise PatchError(f"{self.path}: combinational loop through {current}")
-                        continue
-                    function = self.functions.get(master, {}).get(pin)
-                    if function is None:
-                        raise PatchError(f"{self.path}: no Liberty function for {master}/{pin}")
-                    scope = {name: self.value_of[input_net] for name, input_net in inputs.items()}
-                    scope["MASK"] = MASK
-                    result = eval(function, {"__builtins__": {}}, scope)
-            self.value_of[current] = result
+            inputs = self.gate_inputs(current)
+            missing = [input_net for input_net in inputs.values() if input_net not in done]
+            if missing:
+                stack.extend(missing)
+                if len(stack) > 200000:
+                    raise PatchError(f"{self.path}: combinational loop through {current}")
+                continue
+            yield current, inputs
             stack.pop()
-        return self.value_of[net]
 
-    def registers(self):
-        return sorted(name for name, master in self.master.items() if SEQUENTIAL.match(master) and "D" in self.pins[name])
+    def leaf_key(self, net, tag):
+        if net in self.port_of_net:
+            return ("port", self.port_of_net[net])
+        if net not in self.driver:
+            return ("undriven", tag, net)
+        return ("state",) + self.driver[net]
 
     # Nets are compared by function: random values on every port, register and macro output,
     # shared by both netlists, and each gate evaluated from its Liberty function.
     def value(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.value_of:
-                stack.pop()
-                continue
-            if current in self.port_of_net:
-                result = leaf_value(("port", self.port_of_net[current]))
-            elif current not in self.driver:
-                result = leaf_value(("undriven", current))
+        for current, inputs in self.cone_order(net, self.value_of):
+            master = self.master[self.driver[current][0]] if current in self.driver else ""
+            if inputs:
+                function = self.functions.get(master, {}).get(self.driver[current][1])
+                if function is None:
+                    raise PatchError(f"{self.path}: no Liberty function for {master}/{self.driver[current][1]}")
+                scope = {name: self.value_of[input_net] for name, input_net in inputs.items()}
+                scope["MASK"] = MASK
+                self.value_of[current] = eval(function, {"__builtins__": {}}, scope)
+            elif master.startswith("TIEHI"):
+                self.value_of[current] = MASK
+            elif master.startswith("TIELO"):
+                self.value_of[current] = 0
             else:
-                inst, pin = self.driver[current]
-                master = self.master[inst]
-                if SEQUENTIAL.match(master):
-                    result = leaf_value(("state", inst, pin))
-                elif master.startswith("TIEHI"):
-                    result = MASK
-                elif master.startswith("TIELO"):
-                    result = 0
-                else:
-                    inputs = {name: input_net for name, input_net in self.pins[inst].items() if name != pin}
-                    missing = [input_net for input_net in inputs.values() if input_net not in self.value_of]
-                    if missing:
-                        stack.extend(missing)
-                        if len(stack) > 200000:
-                            raise PatchError(f"{self.path}: combinational loop through {current}")
-                        continue
-                    function = self.functions.get(master, {}).get(pin)
-                    if function is None:
-                        raise PatchError(f"{self.path}: no Liberty function for {master}/{pin}")
-                    scope = {name: self.value_of[input_net] for name, input_net in inputs.items()}
-                    scope["MASK"] = MASK
-                    result = eval(function, {"__builtins__": {}}, scope)
-            self.value_of[current] = result
-            stack.pop()
+                self.value_of[current] = leaf_value(self.leaf_key(current, self.path))
         return self.value_of[net]
 
     def registers(self):
         return sorted(name for name, master in self.master.items() if SEQUENTIAL.match(master) and "D" in self.pins[name])
-
-    # Nets are compared by structure: a register's or macro's output by its instance and pin,
-    # a port by name, a gate's output by its function and the structure of each input.
-    def signature(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.signature_of:
-                stack.pop()
-                continue
-            if current in self.port_of_net:
-                key = ("port", self.port_of_net[current])
-            elif current not in self.driver:
-                key = ("undriven", current)
-            else:
-                inst, pin = self.driver[current]
-                master = self.master[inst]
-                if SEQUENTIAL.match(master):
-                    key = ("state", inst, pin)
-                elif TIE.match(master):
-                    key = ("tie", function_of(master))
-                else:
-                    inputs = sorted((name, input_net) for name, input_net in self.pins[inst].items() if name != pin)
-                    missing = [input_net for _, input_net in inputs if input_net not in self.signature_of]
-                    if missing:
-                        stack.extend(missing)
-                        if len(stack) > 200000:
-                            raise PatchError(f"{self.path}: combinational loop through {current}")
-                        continue
-                    key = (function_of(master), pin, tuple((name, self.signature_of[input_net]) for name, input_net in inputs))
-            self.signature_of[current] = self.ids.setdefault(key, len(self.ids))
-            stack.pop()
-        return self.signature_of[net]
 
 
 def main():
