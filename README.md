@@ -47,25 +47,35 @@ Setup at SS passes with 0.4 ps of margin (see Closed and open).
 
 ## Releases
 
+The repository keeps no tags. Each release is named by the commit whose flow built its
+database and the commit that recorded its sign-off.
+
+| Release | Database built from | Record | Verdict |
+|---|---|---|---|
+| 1.0 | dc88565 (clean `make signoff` started on 5b44148) | fa28e32, runs/signoff_closure.rst | `signoff run --release`: SIGNOFF FAIL |
+| 1.1 | f09a3c6 | 636c888 and 306dc77, runs/signoff_final.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
+| 1.2 | RELEASE12_COMMIT | RELEASE12_RECORD | RELEASE12_VERDICT |
+
+### Release 1.2
+
+RELEASE12_TEXT
+
 ### Release 1.1 (signed off)
 
-Release 1.1 is tagged `v1.1`. Its layout is the one of the clean `make signoff` of commit
-f09a3c6 above; the commits after f09a3c6 up to the tag change only `signoff/pending`
-(removed), records and documents. `signoff run --release` on that build, in the checkout of
-commit 636c888, gives `SIGNOFF PASS cotopaxi_jm: 28 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults` in 29 minutes, with the record check passing on the
-`runs/signoff.csv` that the full run wrote (runs/signoff_final.rst).
-
-The hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, func and
-shift SDC) were built by `make views` from the final database and each was read back
-(runs/views_read_back.rst). doc/integration.rst and doc/gray_bus_report.rst go with them.
+The layout of release 1.1 is the one of the clean `make signoff` of commit f09a3c6; the
+commits after it up to c91b9d2 change only `signoff/pending` (removed), records and documents.
+`signoff run --release` on that build, in the checkout of commit 636c888, gives `SIGNOFF PASS
+cotopaxi_jm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` in 29
+minutes, with the record check passing on the `runs/signoff.csv` that the full run wrote
+(runs/signoff_final.rst). Its hand-off views were built by `make views` from that database and
+read back (runs/views_read_back.rst).
 
 ### Release 1.0 (not signed off)
 
-Release 1.0 (tag `v1.0`) is the closure layout (runs/signoff_closure.rst). Its
-`signoff run --release` gave SIGNOFF FAIL: functional setup missed by 53.3 ps at SS on
-snap_strobe, and shift-mode hold by up to 47.5 ps at FF on scan inputs of chains behind
-clock gates. Release 1.1 closes both (runs/shift_gated.rst).
+Release 1.0 is the closure layout (runs/signoff_closure.rst). Its `signoff run --release` gave
+SIGNOFF FAIL: functional setup missed by 53.3 ps at SS on snap_strobe, and shift-mode hold by
+up to 47.5 ps at FF on scan inputs of chains behind clock gates. Release 1.1 closes both
+(runs/shift_gated.rst).
 
 ## RTL freeze
 
@@ -83,7 +93,12 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
 - `rtl/`: the RTL, one module per file, with SRAMs, clock gates and synchronizers behind
   the `cjm_*` wrappers. `models/` holds simulation models of the three SRAM macros and of the
   clock-gate cell.
-- `tb/`: the self-checking top-level testbench (eleven runs, listed in `design.json`).
+- `tb/`: the self-checking top-level testbench of release 1.1 (eleven runs, listed in
+  `design.json`).
+- `eco/`: the functional ECO of release 1.2 on release 1.1's database: the RTL and
+  testbench change as patches (`rtl.patch`, `tb.patch`), the changed-register list, the
+  cone copy (`patch.py`), the change stage (`change.tcl`), its make rules and the design
+  file of the ECO's sign-off configuration.
 - `model/`: the bit-accurate reference model, its proofs and `gen_vectors.py`, which writes
   the FFT vectors in `tests/cases/`.
 - `constraints/`: the SDC of the `func` and `shift` modes.
@@ -91,8 +106,9 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
   swap, placement, scan stitching, clock trees, routing, the ECOs on the routed database,
   fill, GDS and hand-off views), run from `make`.
 - `scripts/`: the project's own checks of targets that `signoff` does not measure.
-- `signoff/`: the sign-off configuration and the specification's locked limits, and a
-  `pending` list whenever an item is open (none is now).
+- `signoff/`: the sign-off configurations of release 1.1 (`cotopaxi_jm.toml`) and of the
+  release 1.2 ECO (`cotopaxi_jm_eco.toml`), both including the specification's locked
+  limits, and a `pending` list whenever an item is open.
 - `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the design review
   table (`design_review.rst`) and integration notes (`integration.rst`).
 - `runs/`: the table of runs and a record of each run that decided something.
@@ -101,23 +117,28 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
 
 Tools needed: the `signoff` command, Verilator 5, Icarus Verilog 12 or later, Yosys with
 `read_slang`, OpenROAD, OpenSTA, KLayout and OpenROAD-flow-scripts (`$FLOW_HOME`) with its
-asap7 platform, Python 3 with NumPy, and Xvfb for the layout pictures.
+asap7 platform, Python 3 with NumPy, GNU patch, z3 (the ECO's proofs of equal function), and
+Xvfb for the layout pictures.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs two branches side by
 side: the reference model's tests, the four-state reset check and `signoff run --only
-lock,design,bench,mutants,coverage` in one, and in the other the flow through placement and
+lock,design,bench,mutants,coverage` with both configurations (release 1.1, and the patched
+sources of release 1.2 that `make eco-sources` writes) in one, and in the other the flow through placement and
 scan stitching (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply) with the floorplan and scan check.
 `signoff run --early` on the stitched database follows, since the functional constraints
 bound the stitched scan ports.
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS, writes the hand-off
-views and reads each one back, runs `signoff run` in full with `--record`, and then the
-project's own checks (`make own-checks`): the model tests, the four-state run, the
-Gray-bus report and the clock report on the extracted final database, the SLVT share, the
-scan shift simulation, the floorplan and scan check, `make check-selftest`, which runs
-each own check once on a bad input and requires it to fail, and `make
-check-views-selftest`, which does the same for the views' read-back checks.
+`make signoff` rebuilds release 1.1 from a clean checkout to the GDS, then the release 1.2
+ECO on its final database to a second GDS. It runs `signoff run` in full with `--record` on
+both configurations side by side, writes the hand-off views from the ECO's database and
+reads each one back, and runs the project's own checks on both final databases (`make
+own-checks` and `make -f eco/checks.mk own-checks`): the model tests, the four-state run, the
+capture macro enable check, the Gray-bus report and the clock report on the extracted final
+database, the SLVT share, the scan shift simulation and the floorplan and scan check. `make
+check-selftest` runs each own check once on a bad input and requires it to fail, `make
+check-views-selftest` does the same for the views' read-back checks, and `make eco-selftest`
+for the ECO's changed-register check.
 
 The stages after synthesis are floorplan and grid, scan swap, placement, scan stitching,
 clock trees, shift-mode hold (one session a corner), global route with repair, detailed
@@ -131,12 +152,21 @@ constraints change. Stages up to global route run on 2 threads and detailed rout
 the ECOs on 12 (`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes every ECO session
 through unrepaired.
 
+The ECO of release 1.2 (doc/spec.rst, Release 1.2 ECO) synthesizes the patched RTL with the
+same settings, copies the fan-in cones of the changed registers into release 1.1's final
+database, removes the gates left driving nothing, places the new cells beside their loads
+with every other cell locked, joins the new flops to a scan chain and reroutes the touched
+nets. The release 1.1 ECO sessions then run on it in `build/eco/flow`, followed by fill, the
+final database and the GDS.
+
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
 `make shift-hold`, `make global-route`, `make route`, `make eco`, `make final`, `make gds`,
 `make views`, `make handoff-docs` (copies the generated Gray-bus report and pin table into
 `doc/`), `make gray-bus`, `make clock-report`, `make vt-share`, `make scan-shift`, `make
-check-floorplan`. Build outputs go to `build/`.
+check-floorplan`, `make macro-enable`, and for the ECO `make eco-sources`, `make eco-synth`,
+`make eco-change`, `make eco-repair`, `make eco-final`, `make eco-gds` and `make -f
+eco/checks.mk views handoff-docs`. Build outputs go to `build/` (the ECO's to `build/eco/`).
 
 ## Closed and open
 
