@@ -53,7 +53,8 @@ $(CHANGE_FLOW)/patched_synth.dump: $(CHANGE_FLOW)/1_2_yosys.v eco/dump_netlist.t
 $(CHANGE_FLOW)/patch_edits.tcl: $(CHANGE_FLOW)/released_synth.dump $(CHANGE_FLOW)/patched_synth.dump $(CHANGE_FLOW)/released.dump \
   eco/patch.py eco/registers.txt
 	$(PYTHON) eco/patch.py --old $(CHANGE_FLOW)/released_synth.dump --new $(CHANGE_FLOW)/patched_synth.dump \
-	  --db $(CHANGE_FLOW)/released.dump --registers eco/registers.txt --tcl $@ --report $(CHANGE_FLOW)/patch_report.txt
+	  --db $(CHANGE_FLOW)/released.dump --registers eco/registers.txt --liberty $(PLATFORM_DIR)/lib/NLDM \
+	  --tcl $@ --report $(CHANGE_FLOW)/patch_report.txt
 
 # FUNCTIONAL CHANGE
 $(CHANGE_FLOW)/change.hash: $(FLOW_BUILD)/final.hash $(CHANGE_FLOW)/synth.hash FORCE
