@@ -62,7 +62,7 @@ $(CHANGE_FLOW)/change.hash: $(FLOW_BUILD)/final.hash $(CHANGE_FLOW)/synth.hash F
 	  eco/change.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
 
 $(CHANGE_FLOW)/5_change.odb: $(CHANGE_FLOW)/change.hash | $(CHANGE_FLOW)/patch_edits.tcl $(FLOW_BUILD)/6_final.odb
-	$(CHANGE_ENV) CHANGE_START=$(CHANGE_START) ECO_CHAINS=$(FLOW_BUILD)/scan_chains.txt ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(CHANGE_ENV) ECO_START=$(CHANGE_START) ECO_CHAINS=$(FLOW_BUILD)/scan_chains.txt ROUTE_THREADS=$(ROUTE_THREADS) \
 	  openroad -no_splash -exit -threads $(ROUTE_THREADS) eco/change.tcl 2>&1 | tee $(CHANGE_FLOW)/change.log; exit $${PIPESTATUS[0]}
 
 # TIMING REPAIR
