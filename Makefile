@@ -68,25 +68,30 @@ ci-flow:
 	$(MAKE) -j 1 report-place check-floorplan stitch
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# Release 1.1 is built to GDS, then the ECO of release 1.2 on its final database. The sign-off
-# command runs in full with its record on both configurations side by side, while the hand-off
-# views are written from the ECO's database and read back and the project's own checks run on
-# both final databases. All of them run even when one fails; the target fails if any did.
+# Release 1.1 is built to GDS, with the patched RTL of release 1.2 synthesized beside it. The
+# ECO of release 1.2 then runs on release 1.1's final database while release 1.1 is signed off
+# and its own checks run, since neither waits for the other. Once the ECO's GDS is written, its
+# sign-off runs beside its hand-off views, their read-back and its own checks. Every check runs
+# even when another fails; the target fails if any did.
 ECO_CONFIG := signoff/cotopaxi_jm_eco.toml
-SIGNOFF_JOBS ?= 6
-signoff: gds eco-gds
-	@mkdir -p $(BUILD)/signoff
+RELEASE_SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) -j 2 gds eco-synth
+	@mkdir -p $(BUILD)/signoff $(BUILD)/eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & \
-	release=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & \
+	$(MAKE) eco-gds > $(BUILD)/eco/stages.log 2>&1 & \
 	eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 \
+	  || status=1; \
+	tail -n 40 $(BUILD)/signoff/full.log; \
 	$(MAKE) -k own-checks || status=1; \
+	if ! wait $$eco; then tail -n 40 $(BUILD)/eco/stages.log; echo "make signoff: the ECO stages failed"; exit 1; fi; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & \
+	release12=$$!; \
 	$(MAKE) -k -f eco/checks.mk views own-checks || status=1; \
 	$(MAKE) eco-selftest || status=1; \
-	wait $$release || status=1; \
-	tail -n 40 $(BUILD)/signoff/full.log; \
-	wait $$eco || status=1; \
+	wait $$release12 || status=1; \
 	tail -n 40 $(BUILD)/signoff/eco.log; \
 	for name in cotopaxi_jm cotopaxi_jm_eco; do \
 	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \

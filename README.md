@@ -130,10 +130,11 @@ nothing, an illegal macro or an unconnected supply) with the floorplan and scan 
 bound the stitched scan ports.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to the GDS, then the release 1.2
-ECO on its final database to a second GDS. It runs `signoff run` in full with `--record` on
-both configurations side by side, writes the hand-off views from the ECO's database and
-reads each one back, and runs the project's own checks on both final databases (`make
-own-checks` and `make -f eco/checks.mk own-checks`): the model tests, the four-state run, the
+ECO on its final database to a second GDS. While the ECO runs, `signoff run` checks release
+1.1 in full with `--record` and its own checks run. Once the ECO's GDS is written, `signoff
+run` checks the ECO's configuration with `--record`, beside the hand-off views, written from
+the ECO's database and each read back, and the ECO's own checks. The own checks (`make
+own-checks` and `make -f eco/checks.mk own-checks`) are the model tests, the four-state run, the
 capture macro enable check, the Gray-bus report and the clock report on the extracted final
 database, the SLVT share, the scan shift simulation and the floorplan and scan check. `make
 check-selftest` runs each own check once on a bad input and requires it to fail, `make
