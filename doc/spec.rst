@@ -1271,6 +1271,25 @@ Placement, scan and routing
   and only those nets are routed again. The timing sessions of release 1.1 follow: functional
   repair at both corners, shift-mode hold one corner a session, and a functional check after it.
 
+Targets of the ECO
+------------------
+
+The ECO's configuration keeps ports, pins, pin order, outline, clock tree and placement of
+release 1.1 (its [frozen] table), with the new flops, the removed gates of the csr cones and
+the fill excepted by name. The figures that measure the change are goals in that file:
+
+- Cells added. The cones of the 14 listed registers, 303 cells with the five flops on the
+  first run (runs/eco_release12.rst), and the cells that timing repair adds after them.
+- Cells removed. The gates of the released cones that drive nothing once the registers are
+  rewired, 215 on the first run.
+- Cells resized and moved. Only timing repair resizes a released cell, and only new and
+  resized cells move, so both stay near zero.
+- Nets rerouted. The nets of new cells and the nets that gained or lost a pin, 732 on the
+  first run, and the neighbours that the router moves.
+
+The goals are recorded without bounds until one full run of the ECO has measured them, and
+their bounds are then set from that run with room for its timing repair.
+
 Verification plan
 =================
 

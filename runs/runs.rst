@@ -163,3 +163,12 @@ parasitics with ideal clocks.
      - 0
      - 0 (router)
      - 78,076 cells, 58.9% utilization
+   * - `eco_release12 <eco_release12.rst>`_
+     - a975d31 and eco/rtl.patch
+     - ``make gds`` of c91b9d2 (release 1.1 rebuilt), then the release 1.2 ECO's change stage up to its detailed route (stopped)
+     - +9.3 (release 1.1 rebuilt)
+     - 0
+     - +7.4 (func and shift FF, release 1.1 rebuilt)
+     - 
+     - 2,291 after the ECO route's first pass
+     - 303 cells added, 215 removed, 732 nets rerouted
