@@ -15,7 +15,8 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 ## Targets and measured results
 
 The sign-off command is `signoff` (installed on the build machine); only its
-`SIGNOFF PASS` counts as signed off. The design is **signed off**: the layout built by
+`SIGNOFF PASS` counts as signed off. Release 1.1 is **signed off**; release 1.2, a
+functional ECO on it, is not yet (see Releases). Release 1.1's layout, built by
 `make signoff` from a clean checkout of commit f09a3c6 with an empty `build/`
 (runs/signoff_final.rst) ends `SIGNOFF PASS cotopaxi_jm: 27 passed; not applicable: lock,
 frozen, antenna, rebuilt, levels, faults, record`, and every own check passes. Nothing
@@ -54,11 +55,18 @@ database and the commit that recorded its sign-off.
 |---|---|---|---|
 | 1.0 | dc88565 (clean `make signoff` started on 5b44148) | fa28e32, runs/signoff_closure.rst | `signoff run --release`: SIGNOFF FAIL |
 | 1.1 | f09a3c6 | 636c888 and 306dc77, runs/signoff_final.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
-| 1.2 | RELEASE12_COMMIT | RELEASE12_RECORD | RELEASE12_VERDICT |
+| 1.2 | not yet built by a clean `make signoff` | runs/eco_release12.rst (first run of the ECO stages, stopped in its route) | not signed off |
 
-### Release 1.2
+### Release 1.2 (not signed off)
 
-RELEASE12_TEXT
+Release 1.2 adds ALARM_MASK (0x002C) and ID 0x434A_0002 (doc/interface.rst, Revisions) as a
+functional ECO on release 1.1's database, built by `make signoff` after release 1.1 and signed
+off with `signoff/cotopaxi_jm_eco.toml`. Its bench passes on the patched RTL (12 of 12 runs,
+mutants 29 of 30 and 18 of 20, coverage 99.40% of lines and 98.68% of branches). The first
+run of its stages (runs/eco_release12.rst) copied 303 cells into a rebuilt release 1.1
+database, removed 215 and stopped in the detailed route of 732 nets. No ECO database has been
+signed off yet, so the hand-off views, doc/integration.rst and doc/gray_bus_report.rst are
+still those of release 1.1.
 
 ### Release 1.1 (signed off)
 
@@ -182,22 +190,32 @@ needed only 21 cells of functional ECO; the ECO stages on by default in `make si
 with a functional check after the shift repairs; sign-off with SIGNOFF PASS from one clean
 `make signoff` (runs/signoff_final.rst); the hand-off views with their read-back, the
 Gray-bus report and the integration notes; the own checks, each seen to fail on a bad
-input.
+input. For release 1.2: the change as RTL and testbench patches, the interface and
+specification of both releases, review row DR-19 with its tests, the changed-register check
+of the ECO with its self-test, and the ECO stages through the change stage.
 
 Nothing stands in `signoff/pending`.
 
 Also open:
-- Setup at SS passes by 0.4 ps on the control block's read-data register
-  (u_csr/resp_rdata[18]), and hold at FF by 7.4 ps on an SRAM address pin. Any change to the
-  layout needs the ECO stages again.
-- The ECOs' fallback on DRT-1231 (routing the whole block again) has not run: no ECO route
-  of the closure or the signed-off build met DRT-1231 (runs/eco_drt1231.rst).
-- The functional session after the shift ECO passed the signed-off database through. Its
-  repair was tried once, on the closure build's database (one threshold-voltage swap took
-  snap_strobe from -53.3 to +11.4 ps), and that trial's detailed route was stopped before it
-  ended (runs/shift_gated.rst).
+- Release 1.2 has no signed-off database: one clean `make signoff` with both configurations
+  has not run. The first run of the ECO stages stopped in the ECO's detailed route, which
+  walks every routed net of the block and took as long as a functional ECO route of release
+  1.1 (runs/eco_release12.rst). The ECO's goals are recorded without bounds until a full
+  run measures them.
+- A rebuild of release 1.1 (`make gds` of c91b9d2) matched the signed-off run up to global
+  route but not after detailed route (setup +9.3 ps at SS against +0.4 ps), so the detailed
+  route does not repeat exactly here.
+- Survivors 14, 92 and 109 remain in both configurations. 14 and 109 cannot be seen at the
+  ports (the toggle's inversion cancels in the edge detector after the first rclk cycles of
+  the power-up reset, and the control port refuses START while the FFT is busy). 92 is
+  caught by `make macro-enable`, which sign-off cannot run since its bench may not reach
+  inside the design.
+- The testbench of release 1.2 runs 36 s of RTL simulation under load, near the 40 s that
+  sign-off asks of all runs together.
+- Setup at SS passes by 0.4 ps in the signed-off layout of release 1.1 (u_csr/resp_rdata[18]),
+  and hold at FF by 7.4 ps.
+- The ECOs' fallback on DRT-1231 has not run (runs/eco_drt1231.rst).
 - The power figure rests on typical-only SRAM models and the specification's per-macro
   figures, so it is an estimate.
-- CI took 1,851 s (30.9 min) on the clean checkout of commit 7d78c0b, against an aim of
-  20 minutes. The flow branch bounds it: placement alone took 16 minutes in the clean run
-  of f09a3c6.
+- CI took about 30 minutes at the last landing, against an aim of 20, and now runs the
+  bench, mutants and coverage of both configurations. The flow branch bounds it.
