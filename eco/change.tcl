@@ -214,6 +214,10 @@ foreach flop $eco_flops {
 }
 set flop_count [llength $eco_flops]
 set target [list [expr {$sum_x / $flop_count}] [expr {$sum_y / $flop_count}]]
+# A flop on the new flops' own clock leaf comes first, so that the shift path into the first
+# new flop sees no skew. On the first run the nearest flop sat on another leaf, and that
+# path missed hold by 19 ps at FF.
+set leaf [[[lindex $eco_flops 0] findITerm CLK] getNet]
 set best_distance inf
 set index 0
 foreach chain $chains {
@@ -221,8 +225,12 @@ foreach chain $chains {
   if {[dict get $chain clock] eq "clk_core" && [llength $flops] + $flop_count <= 640} {
     # The last flop keeps its place ahead of scan_out.
     foreach name [lrange $flops 0 end-1] {
-      lassign [center [$block findInst $name]] x y
+      set inst [$block findInst $name]
+      lassign [center $inst] x y
       set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+      if {[[$inst findITerm CLK] getNet] ne $leaf} {
+        set distance [expr {$distance + 1e9}]
+      }
       if {$distance < $best_distance} {
         set best_distance $distance
         set best_chain $index

@@ -19,8 +19,8 @@ gds = "$tree/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_csr/alarm_mask*", "u_csr/cmd_sel*10*", "u_csr/_*_", "FILLER_*"]
-reason = "release 1.2 adds ALARM_MASK and its write select as five new scan flops on a clk_core leaf net; the released cones of the changed csr registers lose their dead gates, which carry the synthesis numbering u_csr/_N_; fill is removed and placed again around the new cells, and its cells are named by row and position"
+except = ["u_csr/alarm_mask*", "u_csr/cmd_sel*10*", "u_csr/_*_", "u_hist1._2927_", "u_hist2._2927_"]
+reason = "release 1.2 adds ALARM_MASK and its write select as five new scan flops on a clk_core leaf net; the released cones of the changed csr registers lose their dead gates, which carry the synthesis numbering u_csr/_N_, and two gates of histogram engines 1 and 2 whose only load was the released read mux"
 
 # ECO TARGETS
 # Recorded only until the first full run of the ECO measures them; doc/spec.rst gives the
