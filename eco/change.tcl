@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source eco/held_route.tcl
 load_stage $::env(ECO_START).odb
 
 set block [ord::get_db_block]
@@ -323,37 +324,16 @@ global_route -end_incremental -congestion_report_file $reports/change_congestion
 global_connect
 
 # DETAILED ROUTE
-# An ECO route can stop with DRT-1231 on a pin that the change did not touch. The nets on that
-# pin's cell then lose their wires too and the route runs again, three times at most.
-set_thread_count $threads
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not} "$route_log\n$message"]
-  if {![llength $pins] || $attempt > 3} {
-    error "the ECO's detailed route stopped: $message"
+# The touched nets are routed around the wires of every other net, which stay as they are
+# (eco/held_route.tcl).
+set unrouted [held_route_unrouted_nets]
+foreach name $unrouted {
+  if {![dict exists $touched $name]} {
+    error "net $name has no wires, but the change did not touch it"
   }
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose cell is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict set touched [$net getName] $net
-    }
-    puts "DRT-1231 on $pin: the nets of [$inst getName] lose their wires"
-  }
-  global_route -end_incremental
 }
-set violations [detailed_route_num_drvs]
-set report [open $reports/change_summary.txt w]
+set violations [held_route $unrouted $flow_build/held/change $threads]
+set report [open $reports/change_edits.txt w]
 puts $report "cells added: [llength $eco_cells] ([llength $eco_flops] flops)"
 puts $report "cells removed: [llength $removed]"
 foreach line $removed {

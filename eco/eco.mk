@@ -57,9 +57,12 @@ $(CHANGE_FLOW)/patch_edits.tcl: $(CHANGE_FLOW)/released_synth.dump $(CHANGE_FLOW
 	  --tcl $@ --report $(CHANGE_FLOW)/patch_report.txt
 
 # FUNCTIONAL CHANGE
+# Every route of the ECO is the held-wire route: the nets that a stage unrouted are routed with
+# every other wire held as it is.
+HELD_ROUTE := eco/held_route.tcl eco/held_route_session.tcl eco/held_route.py
 $(CHANGE_FLOW)/change.hash: $(FLOW_BUILD)/final.hash $(CHANGE_FLOW)/synth.hash FORCE
 	$(call hash_stamp,$(FLOW_BUILD)/final.hash $(CHANGE_FLOW)/synth.hash eco/registers.txt eco/patch.py eco/dump_netlist.tcl \
-	  eco/change.tcl flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
+	  eco/change.tcl $(HELD_ROUTE) flow/backend.tcl $(COMMON_TCL),$(ROUTE_THREADS))
 
 $(CHANGE_FLOW)/5_change.odb: $(CHANGE_FLOW)/change.hash | $(CHANGE_FLOW)/patch_edits.tcl $(FLOW_BUILD)/6_final.odb
 	$(CHANGE_ENV) ECO_START=$(CHANGE_START) ECO_CHAINS=$(FLOW_BUILD)/scan_chains.txt ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -68,19 +71,21 @@ $(CHANGE_FLOW)/5_change.odb: $(CHANGE_FLOW)/change.hash | $(CHANGE_FLOW)/patch_e
 # TIMING REPAIR
 # The release's ECO sessions, in the same order: functional, shift one corner a session, and a
 # functional check after the shift repair. Each passes the database through when nothing fails.
+# eco/repair.tcl runs release 1.1's flow/eco.tcl with the held-wire route as its router.
 CHANGE_REPAIR_ENV = $(CHANGE_ENV) ECO_REPAIR=$(ECO_REPAIR) ROUTE_THREADS=$(ROUTE_THREADS)
+CHANGE_REPAIR_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS) eco/repair.tcl
 
 $(CHANGE_FLOW)/eco.hash: $(CHANGE_FLOW)/change.hash FORCE
-	$(call hash_stamp,$< flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS) $(ECO_REPAIR))
+	$(call hash_stamp,$< eco/repair.tcl $(HELD_ROUTE) flow/eco.tcl flow/backend.tcl $(COMMON_TCL) constraints/cotopaxi_jm_shift.sdc,$(ROUTE_THREADS) $(ECO_REPAIR))
 
 $(CHANGE_FLOW)/5_eco_shift.odb: $(CHANGE_FLOW)/eco.hash | $(CHANGE_FLOW)/5_change.odb
-	$(CHANGE_REPAIR_ENV) ECO_MODE=func ECO_INPUT=5_change ECO_OUTPUT=5_eco $(ECO_OPENROAD) 2>&1 | tee $(CHANGE_FLOW)/eco.log; \
+	$(CHANGE_REPAIR_ENV) ECO_MODE=func ECO_INPUT=5_change ECO_OUTPUT=5_eco $(CHANGE_REPAIR_OPENROAD) 2>&1 | tee $(CHANGE_FLOW)/eco.log; \
 	  exit $${PIPESTATUS[0]}
-	$(CHANGE_REPAIR_ENV) ECO_MODE=shift FLOW_CORNERS=fast ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	$(CHANGE_REPAIR_ENV) ECO_MODE=shift FLOW_CORNERS=fast ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(CHANGE_REPAIR_OPENROAD) 2>&1 \
 	  | tee -a $(CHANGE_FLOW)/eco.log; exit $${PIPESTATUS[0]}
-	$(CHANGE_REPAIR_ENV) ECO_MODE=shift FLOW_CORNERS=slow ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	$(CHANGE_REPAIR_ENV) ECO_MODE=shift FLOW_CORNERS=slow ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(CHANGE_REPAIR_OPENROAD) 2>&1 \
 	  | tee -a $(CHANGE_FLOW)/eco.log; exit $${PIPESTATUS[0]}
-	$(CHANGE_REPAIR_ENV) ECO_MODE=func ECO_AFTER_SHIFT=1 ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(ECO_OPENROAD) 2>&1 \
+	$(CHANGE_REPAIR_ENV) ECO_MODE=func ECO_AFTER_SHIFT=1 ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_shift $(CHANGE_REPAIR_OPENROAD) 2>&1 \
 	  | tee -a $(CHANGE_FLOW)/eco.log; exit $${PIPESTATUS[0]}
 
 # FILL, FINAL DATABASE AND GDS

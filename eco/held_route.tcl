@@ -1,0 +1,215 @@
+# HELD-WIRE ROUTE OF AN ECO
+# The detailed router has no mode that routes some nets and leaves the others alone: on the
+# routed block it walks every region in each pass (24 minutes a pass on the first ECO run) and
+# may move wires that the change never touched. Here the nets to route are routed in a scratch
+# session read from DEF, in which every other routed net is a special net whose wires are
+# fixed metal: its routed shapes as rectangles and via placements (eco/held_route.py hold).
+# The router then sees all the metal of the block but routes the listed nets alone, on the
+# guides of this session's global route. Their routing is read back from the scratch DEF and
+# built into this database with odb's wire encoder (eco/held_route.py splice). A net that the
+# scratch route leaves in a violation with fixed metal is routed again in a second round with
+# the nets that its violations name, as long as they are signal or clock nets.
+#
+# held_route nets dir threads: routes the named nets, whose wires are already removed and whose
+# global routes are current, and returns the violations that the scratch route left.
+
+# The router stops after this many passes. With held metal a violation that it cannot mend
+# stays through every later pass (nine on M2 from the 7th pass on in the first trial), and each
+# pass costs over a minute on this block, so the nets that such violations name are routed
+# again in a further round instead.
+set held_route_end_iter 12
+
+proc held_route_lefs {} {
+  set platform $::platform_dir
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt {L R SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $::sram_masters {
+    lappend lefs $platform/lef/$master.lef
+  }
+  return $lefs
+}
+
+proc held_route_write_technology {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set out [open $path w]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      puts $out "layer [$layer getName] [$layer getWidth]"
+    }
+  }
+  foreach via [$tech getVias] {
+    puts $out "techvia [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  }
+  foreach via [$block getVias] {
+    puts $out "blockvia [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        puts $out "macro [$master getName]"
+      }
+    }
+  }
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        puts $out "rule [$rule getName] [$layer getName] [$layer_rule getWidth]"
+      }
+    }
+  }
+  close $out
+}
+
+proc held_route_round {names dir round threads} {
+  set block [ord::get_db_block]
+  set tag $dir/round$round
+  set out [open $tag.nets w]
+  puts $out [join $names "\n"]
+  close $out
+  held_route_write_technology $tag.technology
+  write_def $tag.def
+  write_guides $tag.guides
+  exec python3 eco/held_route.py hold --def-in $tag.def --def-out $tag.held.def --guides-in $tag.guides \
+    --guides-out $tag.held.guides --route $tag.nets --technology $tag.technology >@ stdout 2>@ stderr
+  set tech [[ord::get_db] getTech]
+  set layers {}
+  foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
+    lappend layers [[$tech findRoutingLayer $level] getName]
+  }
+  set ::env(HELD_TAG) $tag
+  set ::env(HELD_LEFS) [held_route_lefs]
+  set ::env(HELD_LAYERS) [join [lrange $layers 0 1] -]
+  set ::env(HELD_CLOCK_LAYERS) [join [lrange $layers 2 3] -]
+  set ::env(HELD_THREADS) $threads
+  set ::env(HELD_END_ITER) $::held_route_end_iter
+  set failed [catch {exec openroad -no_splash -exit -threads $threads eco/held_route_session.tcl >& $tag.log} message]
+  array unset ::env HELD_*
+  if {$failed || ![file exists $tag.routed.def]} {
+    error "the held-wire route's session stopped, see $tag.log: $message"
+  }
+  set count_file [open $tag.violations]
+  set violations [string trim [read $count_file]]
+  close $count_file
+  exec python3 eco/held_route.py splice --def-in $tag.routed.def --route $tag.nets --technology $tag.routed.technology --guides $tag.held.guides \
+    --tcl $tag.wires.tcl >@ stdout 2>@ stderr
+  source $tag.wires.tcl
+  return $violations
+}
+
+# Wire encoding, called from the spliced Tcl.
+proc held_wire_begin {name rule} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held-wire splice: net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    error "held-wire splice: net $name still has its wires"
+  }
+  set ::held_encoder [odb::dbWireEncoder]
+  $::held_encoder begin [odb::dbWire_create $net]
+  set ::held_rule "NULL"
+  if {$rule ne ""} {
+    set ::held_rule [$block findNonDefaultRule $rule]
+    if {$::held_rule eq "NULL"} {
+      error "held-wire splice: rule $rule of net $name is not in the database"
+    }
+  }
+}
+proc held_wire_path {layer_name taper} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$::held_rule ne "NULL" && !$taper} {
+    set layer_rule [$::held_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      error "held-wire splice: rule [$::held_rule getName] has no width on $layer_name"
+    }
+    $::held_encoder newPath $layer ROUTED $layer_rule
+  } else {
+    $::held_encoder newPath $layer ROUTED
+  }
+}
+proc held_wire_point {x y args} {
+  $::held_encoder addPoint $x $y {*}$args
+}
+proc held_wire_via {kind name} {
+  if {$kind eq "techvia"} {
+    set via [[[ord::get_db] getTech] findVia $name]
+  } else {
+    set via [[ord::get_db_block] findVia $name]
+  }
+  if {$via eq "NULL"} {
+    error "held-wire splice: via $name is not in the database"
+  }
+  if {$kind eq "techvia"} {
+    $::held_encoder addTechVia $via
+  } else {
+    $::held_encoder addVia $via
+  }
+}
+proc held_wire_rect {x1 y1 x2 y2} {
+  $::held_encoder addRect $x1 $y1 $x2 $y2
+}
+proc held_wire_end {} {
+  $::held_encoder end
+}
+
+# Signal and clock nets with two pins or more and no wires: the nets that a session unrouted.
+proc held_route_unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Signal and clock nets that the violations of a round's report name.
+proc held_route_violation_nets {report} {
+  set block [ord::get_db_block]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "held-wire route: $report names net $name, which is not in the database"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc held_route {names dir threads} {
+  if {![llength $names]} {
+    error "held-wire route: no net to route"
+  }
+  file mkdir $dir
+  set block [ord::get_db_block]
+  set violations [held_route_round $names $dir 1 $threads]
+  puts "held-wire route, round 1: [llength $names] nets, $violations violations"
+  # A violation with held metal that the router cannot move: the nets that the violations name,
+  # held or routed, lose their wires and are routed again, twice at most.
+  for {set round 2} {$violations > 0 && $round <= 3} {incr round} {
+    set named [held_route_violation_nets $dir/round[expr {$round - 1}].drc.rpt]
+    if {![llength $named]} break
+    global_route -start_incremental
+    foreach name $named {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set violations [held_route_round $named $dir $round $threads]
+    puts "held-wire route, round $round: [llength $named] nets named by the violations, $violations violations"
+  }
+  return $violations
+}
