@@ -60,7 +60,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_stitch.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 
-ci-function: model fourstate eco-sources
+ci-function: model fourstate eco-sources held-route-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_eco_function
 

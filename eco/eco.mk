@@ -127,4 +127,25 @@ eco-selftest: $(CHANGE_FLOW)/released_synth.dump $(CHANGE_FLOW)/patched_synth.du
 	@mkdir -p $(CHANGE_SELFTEST) $(SELFTEST)
 	$(call expect_fail,eco-missing,$(PYTHON) eco/patch.py $(PATCH_INPUTS) --registers tests/cases/eco_registers_missing.txt,not listed)
 	$(call expect_fail,eco-extra,$(PYTHON) eco/patch.py $(PATCH_INPUTS) --registers tests/cases/eco_registers_extra.txt,keeps its next state)
-	@echo "eco-selftest: PASS (the patch check failed on both bad lists)"
+	$(MAKE) --no-print-directory held-route-selftest
+	@echo "eco-selftest: PASS (the patch check failed on both bad lists, the held-wire route's reader on its bad inputs)"
+
+# SELF-TEST OF THE HELD-WIRE ROUTE'S DEF STEPS
+# A small block in tests/cases/held_route: the good case must pass both steps; a wiring token
+# that the reader does not handle must stop the hold step, and a routed shape outside the
+# metal that the router saw must stop the splice.
+HELD_CASES := tests/cases/held_route
+HELD_ARGS = --route $(HELD_CASES)/nets.txt --technology $(HELD_CASES)/technology.txt
+
+.PHONY: held-route-selftest
+held-route-selftest:
+	@mkdir -p $(CHANGE_SELFTEST) $(SELFTEST)
+	$(PYTHON) eco/held_route.py hold --def-in $(HELD_CASES)/block.def --def-out $(CHANGE_SELFTEST)/held.def \
+	  --guides-in $(HELD_CASES)/guides.txt --guides-out $(CHANGE_SELFTEST)/held.guides $(HELD_ARGS)
+	$(PYTHON) eco/held_route.py splice --def-in $(HELD_CASES)/routed.def --guides $(CHANGE_SELFTEST)/held.guides \
+	  --tcl $(CHANGE_SELFTEST)/wires.tcl $(HELD_ARGS)
+	$(call expect_fail,held-route-token,$(PYTHON) eco/held_route.py hold --def-in $(HELD_CASES)/block_mask.def \
+	  --def-out $(CHANGE_SELFTEST)/held_mask.def --guides-in $(HELD_CASES)/guides.txt \
+	  --guides-out $(CHANGE_SELFTEST)/held_mask.guides $(HELD_ARGS),MASK is not handled)
+	$(call expect_fail,held-route-outside,$(PYTHON) eco/held_route.py splice --def-in $(HELD_CASES)/routed_outside.def \
+	  --guides $(CHANGE_SELFTEST)/held.guides --tcl $(CHANGE_SELFTEST)/wires_outside.tcl $(HELD_ARGS),did not see all the held metal)
