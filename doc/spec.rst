@@ -1265,18 +1265,28 @@ Placement, scan and routing
 
 - Fill is removed, each new cell is placed at the centre of the cells that it connects to, and
   only new cells move in legalization. Fill is placed again at the end.
-- The new flops are scan flops on the clock leaf net of ``alarm[0]``. They join the clk_core
-  chain with the nearest flop, after that flop, and the chain list is written again with them.
+- The new flops are scan flops on the clock leaf net of ``alarm[0]``. They join a clk_core
+  chain after a flop on that same leaf net, and the chain list is written again with them.
 - Every net of a new or moved cell and every net that gained or lost a pin loses its wires,
   and only those nets are routed again. The timing sessions of release 1.1 follow: functional
   repair at both corners, shift-mode hold one corner a session, and a functional check after it.
+- Each route of the ECO is a held-wire route (``eco/held_route.tcl``). The detailed router has
+  no mode that routes some nets and leaves the rest alone: on the routed block it walks every
+  region in each pass, and may move wires that the change never touched. The nets to route
+  are therefore routed in a scratch session that is read from DEF. In that session, every
+  other routed net is a special net whose routed shapes are fixed metal, and only cells and
+  held shapes within 5 um of the routed nets' guides are kept. Their routing is then built
+  back into the database with odb's wire encoder. A routed shape that does not lie at least
+  2 um inside the region whose metal the scratch session held stops the stage.
+- A violation that the router cannot mend against held metal names its nets. Those nets,
+  held or routed, lose their wires and are routed again in a further round, two at most.
 
 Targets of the ECO
 ------------------
 
 The ECO's configuration keeps ports, pins, pin order, outline, clock tree and placement of
-release 1.1 (its [frozen] table), with the new flops, the removed gates of the csr cones and
-the fill excepted by name. The figures that measure the change are goals in that file:
+release 1.1 (its [frozen] table), with the new flops and the removed gates excepted by name.
+The check leaves fill out. The figures that measure the change are goals in that file:
 
 - Cells added. The cones of the 14 listed registers, 303 cells with the five flops on the
   first run (runs/eco_release12.rst), and the cells that timing repair adds after them.
