@@ -13,13 +13,13 @@
 # held_route nets dir threads: routes the named nets, whose wires are already removed and whose
 # global routes are current, and returns the violations that the scratch route left.
 
-# The router stops after eight passes. With held metal a violation that it cannot mend stays
-# through the later passes: nine on M2 from the 7th pass on in the first trial, and 66 in the
-# 7th and 8th passes of the first change stage. From the 9th pass on the router works on
-# stubborn tiles, and on this block one such pass took over nine minutes, against two to four
-# for each of the first eight. The nets that the remaining violations name are routed again
-# in a further round instead.
-set held_route_end_iter 8
+# The router stops after eight passes (-droute_end_iter 7 runs passes 0 to 7). With held metal
+# a violation that it cannot mend stays through the later passes: nine on M2 from the 7th pass
+# on in the first trial, and 66 in the 7th and 8th passes of the first change stage. The 9th
+# pass works on stubborn tiles and took over nine minutes on this block, against two to four
+# for each of the first eight, and it left 49 of those 66. The nets that the remaining
+# violations name are routed again in a further round instead.
+set held_route_end_iter 7
 
 proc held_route_lefs {} {
   set platform $::platform_dir
