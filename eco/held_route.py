@@ -7,6 +7,8 @@ hold:   writes a copy of the changed database's DEF in which every routed net th
         The guides are cut down to the listed nets, and the block to the corridor around their
         guides: cells, held shapes and connections farther away are left out, so that the
         router's passes over empty regions cost little.
+near:   names the routed nets of a DEF whose shapes come within a distance of the boxes of a
+        router's violation report, so that a further round can route them too.
 splice: reads the listed nets' routing from the router's DEF and writes it as Tcl that builds
         each net's wire in the changed database with odb's wire encoder. A routed shape outside
         the corridor stops it, since the router did not see the metal there.
@@ -435,6 +437,68 @@ def splice(args):
     print(f"splice: {len(found)} nets")
 
 
+def violation_boxes(path):
+    """The boxes of a detailed router's violation report, in database units (1000 per um), with their layer."""
+    boxes = []
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
+    with open(path) as stream:
+        for line in stream:
+            if "bbox" in line:
+                match = pattern.search(line)
+                if not match:
+                    raise DefError(f"{path}: unparsed box line '{line.strip()}'")
+                boxes.append(tuple(round(float(value) * 1000) for value in match.groups()[:4]) + (match.group(5),))
+    if not boxes:
+        raise DefError(f"{path}: no violation box")
+    return boxes
+
+
+def layer_level(name):
+    match = re.match(r"^[MV](\d+)$", name)
+    if not match:
+        raise DefError(f"layer {name} is not a metal or via layer")
+    return int(match.group(1))
+
+
+def near(args):
+    """Signal nets with a shape on the violation's metal or the metal next to it, within the distance."""
+    technology = read_technology(args.technology)
+    boxes = violation_boxes(args.report)
+    bins = {}
+    for index, (x1, y1, x2, y2, layer) in enumerate(boxes):
+        for bx in range((x1 - args.distance) // BIN, (x2 + args.distance) // BIN + 1):
+            for by in range((y1 - args.distance) // BIN, (y2 + args.distance) // BIN + 1):
+                bins.setdefault((bx, by), []).append(index)
+
+    def close(layer, x1, y1, x2, y2):
+        level = layer_level(layer)
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                for index in bins.get((bx, by), ()):
+                    bx1, by1, bx2, by2, box_layer = boxes[index]
+                    if abs(layer_level(box_layer) - level) <= 1 and x1 <= bx2 + args.distance and x2 >= bx1 - args.distance \
+                            and y1 <= by2 + args.distance and y2 >= by1 - args.distance:
+                        return True
+        return False
+
+    with open(args.def_in) as stream:
+        lines = stream.readlines()
+    names = []
+    for section, first, body in sections(lines):
+        if section != "NETS":
+            continue
+        for tokens in entries(body):
+            name, header, wiring, rule = split_entry(tokens)
+            if wiring is None or "CLOCK" in header:
+                continue
+            rects, vias = shapes(name, wiring, rule, technology)
+            if any(close(*rect) for rect in rects) or any(close(v[0], v[2], v[3], v[2], v[3]) for v in vias):
+                names.append(name)
+    with open(args.out, "w") as stream:
+        stream.write("".join(name + "\n" for name in names))
+    print(f"near: {len(names)} signal nets within {args.distance} of the violations of {args.report}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -446,6 +510,12 @@ def main():
     step.add_argument("--route", required=True)
     step.add_argument("--technology", required=True)
     step.add_argument("--margin", type=int, default=5000, help="held metal kept around the guides, database units")
+    step = steps.add_parser("near")
+    step.add_argument("--def-in", required=True)
+    step.add_argument("--report", required=True)
+    step.add_argument("--technology", required=True)
+    step.add_argument("--distance", type=int, required=True, help="database units")
+    step.add_argument("--out", required=True)
     step = steps.add_parser("splice")
     step.add_argument("--guides", required=True)
     step.add_argument("--margin", type=int, default=5000)
@@ -455,7 +525,7 @@ def main():
     step.add_argument("--tcl", required=True)
     args = parser.parse_args()
     try:
-        hold(args) if args.step == "hold" else splice(args)
+        {"hold": hold, "near": near, "splice": splice}[args.step](args)
     except (DefError, ValueError, IndexError) as error:
         sys.exit(f"eco/held_route.py {args.step}: {error}")
 

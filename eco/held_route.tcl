@@ -200,9 +200,23 @@ proc held_route {names dir threads} {
   set violations [held_route_round $names $dir 1 $threads]
   puts "held-wire route, round 1: [llength $names] nets, $violations violations"
   # A violation with held metal that the router cannot move: the nets that the violations name,
-  # held or routed, lose their wires and are routed again, twice at most.
-  for {set round 2} {$violations > 0 && $round <= 3} {incr round} {
-    set named [held_route_violation_nets $dir/round[expr {$round - 1}].drc.rpt]
+  # held or routed, lose their wires and are routed again. From the third round on the nets
+  # with metal within 0.5 um of a violation, on its layer or the next, go with them, since on
+  # the first change stage two violations only moved to the next wire in the third round.
+  for {set round 2} {$violations > 0 && $round <= 4} {incr round} {
+    set report $dir/round[expr {$round - 1}].drc.rpt
+    set named [held_route_violation_nets $report]
+    if {$round >= 3} {
+      write_def $dir/round$round.near.def
+      held_route_write_technology $dir/round$round.near.technology
+      exec python3 eco/held_route.py near --def-in $dir/round$round.near.def --report $report \
+        --technology $dir/round$round.near.technology --distance 500 --out $dir/round$round.near >@ stdout 2>@ stderr
+      set in [open $dir/round$round.near]
+      foreach name [split [string trim [read $in]] "\n"] {
+        if {$name ne "" && [lsearch -exact $named $name] < 0} { lappend named $name }
+      }
+      close $in
+    }
     if {![llength $named]} break
     global_route -start_incremental
     foreach name $named {
