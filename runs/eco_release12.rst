@@ -1,14 +1,15 @@
-========================================
-Release 1.2 ECO, first run of the stages
-========================================
+===================================
+Release 1.2 ECO, runs of the stages
+===================================
 
 Release 1.2 adds ALARM_MASK as a functional ECO on release 1.1's database
-(doc/spec.rst, Release 1.2 ECO). This is the first run of the ECO stages on a rebuilt
-release 1.1 database. It is not the recorded clean ``make signoff``: the release 1.1
+(doc/spec.rst, Release 1.2 ECO). This records the runs of the ECO stages on one rebuilt
+release 1.1 database. None of them is the recorded clean ``make signoff``: the release 1.1
 database was built by ``make gds`` on a fresh clone of commit c91b9d2, and the ECO stages
 ran in the same clone after later commits, which change no release 1.1 stage input, were
-pulled into it. The run was stopped in the ECO's detailed route, so this record has no
-ECO sign-off.
+pulled into it. The first run was stopped in the ECO's detailed route (sections up to
+"Partial sign-off of the changed database"). The held-wire route replaced that route, and
+the later runs are recorded from "Held-wire route" on.
 
 Release 1.1 rebuilt
 ===================
@@ -44,8 +45,20 @@ signed-off run (runs/signoff_final.rst).
      - +9.3 ps, u_capture0 macro to resp_rdata[22]
 
 The global route is the same to the figure, but the detailed route differs, so the
-rebuild is not the signed-off database bit for bit. ``signoff run`` of release 1.1's
-configuration on this rebuild is recorded below.
+rebuild is not the signed-off database bit for bit.
+
+``signoff run signoff/cotopaxi_jm.toml -j 3`` (no ``--record``) on this rebuild, in the
+clone at commit 70d1ee2, took 1 h 37 min beside the first held-wire route trials:
+
+.. code-block:: text
+
+   SIGNOFF PASS cotopaxi_jm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- The figures of that run are setup +9.3 ps at SS and hold +7.4 ps at FF (func), 476,430 um
+  of signal wire and 786,491 vias, 0 router violations, IR drop 1.47%, and no judged DRC
+  marker.
+- The lock check was not applicable because the clone does not sit beside the
+  specification's lock folder. It is not a record run.
 
 Changed logic
 =============
@@ -155,10 +168,49 @@ frozen,equiv,structure,goals,slack,electrical,clocks`` on the routed database of
   and that shift path misses hold by 19 ps at FF. The change stage now prefers a chain flop
   on the new flops' own leaf.
 
-Not run
-=======
+Held-wire route
+===============
 
-- The functional ECO session's detailed route, the shift sessions, fill, the final
-  database and its GDS: the run was stopped in that route.
-- ``signoff run`` of the ECO's configuration, its hand-off views and its own checks.
-- The [frozen] figures, so the ECO's goals are not yet written into its configuration.
+The full-block route cost two passes of over 20 minutes each for 732 nets, and it may move
+wires that the change never touched. The ECO's routes are now held-wire routes
+(``eco/held_route.tcl``, doc/spec.rst, Release 1.2 ECO). The nets to route are routed in a
+scratch session read from DEF, in which every other routed net is fixed metal. Their
+routing is then built back into the database with odb's wire encoder.
+
+Trial on release 1.1's final database
+-------------------------------------
+
+Every signal net of 701 csr cells lost its wires and was routed again, with the other
+78,818 routed nets held:
+
+- Uncropped (every cell and wire in the scratch session): pin access 5 min 11 s, and the
+  first two passes about 7.5 min each. Violations after each pass: 901, 143, 85, 16, 16,
+  10, 9, 9 and so on, on M2 from the 7th pass on.
+- Cropped to 5 um around the guides (205,623 cells of 467,125 kept, fill included): pin
+  access 2 min 55 s, and the first two passes about 6 min each. The router gave the same
+  violation counts. With 12 passes, 9 violations were left. They were three sites where a
+  routed csr net met a held net on M2, in 21 min 21 s of routing.
+- Splice: the 701 nets were built into a copy of the database, and its DEF was written
+  again. Every one of the 701 net entries equals the scratch router's entry, token for
+  token.
+
+Change stage with the held-wire route
+-------------------------------------
+
+Run at commit 0b77ae0, which stopped the router after nine passes. The change was the same
+as on the first run: 303 cells added (5 flops), 215 removed, and 731 nets to route. The
+scratch session kept 41,902 of 84,317 cells and 42,508 of 78,876 held nets.
+
+- Round 1 routed the 731 nets. Violations after each pass: 1,295, 400, 343, 156, 107, 98,
+  66, 66 and 49. The first two passes took 3 min 23 s and 3 min 38 s, passes 3 to 8 took 1
+  to 2 min each, and the 9th (stubborn tiles) took over 9 min. That left 49 violations,
+  nearly all shorts on M2 between a routed net and a held one.
+- Round 2 routed the 72 nets that those violations name, held or routed: 162, 21, 14, 4,
+  4, then 2 left.
+- Round 3 routed the 4 nets named: 7, 5, 5, then 2 left. The two shorts had moved to the
+  next held wire (u_csr/_1385_ and peak_bin[46]).
+- The stage stopped on those 2 violations after writing its database.
+
+Since then, the router stops after eight passes. From the third round on, the nets with
+metal within 0.5 um of a violation, on its layer or the next, are routed again too (65
+signal nets for those two sites). Four rounds at most are run.
