@@ -7,8 +7,9 @@
 # The router then sees all the metal of the block but routes the listed nets alone, on the
 # guides of this session's global route. Their routing is read back from the scratch DEF and
 # built into this database with odb's wire encoder (eco/held_route.py splice). A net that the
-# scratch route leaves in a violation with fixed metal is routed again in a second round with
-# the nets that its violations name, as long as they are signal or clock nets.
+# scratch route leaves in a violation with fixed metal is routed again in a further round with
+# the nets that its violations name (and, from the third round, the nets beside them). What four
+# rounds leave is mended by the router on the whole block.
 #
 # held_route nets dir threads: routes the named nets, whose wires are already removed and whose
 # global routes are current, and returns the violations that the scratch route left.
@@ -226,6 +227,17 @@ proc held_route {names dir threads} {
     global_route -end_incremental
     set violations [held_route_round $named $dir $round $threads]
     puts "held-wire route, round $round: [llength $named] nets named by the violations, $violations violations"
+  }
+  # Violations that four rounds leave are mended by the router on the whole block, as the ECO
+  # sessions of release 1.1 route: every wire stays, but the router may move any of them.
+  if {$violations > 0} {
+    puts "held-wire route: $violations violations after four rounds, the whole block is routed again"
+    set stock [expr {[llength [info commands held_route_stock_detailed_route]] ? "held_route_stock_detailed_route" : "detailed_route"}]
+    set count [expr {[llength [info commands held_route_stock_num_drvs]] ? "held_route_stock_num_drvs" : "detailed_route_num_drvs"}]
+    set_thread_count $threads
+    $stock -output_drc $dir/block.drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [$count]
+    puts "held-wire route: the route of the whole block left $violations violations"
   }
   return $violations
 }
