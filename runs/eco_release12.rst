@@ -214,3 +214,66 @@ scratch session kept 41,902 of 84,317 cells and 42,508 of 78,876 held nets.
 Since then, the router stops after eight passes. From the third round on, the nets with
 metal within 0.5 um of a violation, on its layer or the next, are routed again too (65
 signal nets for those two sites). Four rounds at most are run.
+
+Second run of the ECO stages
+============================
+
+``make eco-gds THREADS=8`` in the same clone, with the ECO scripts of commit 67c7908,
+started at 21:16 UTC.
+
+Change stage
+------------
+
+The same change as before: 303 cells added (5 flops), 215 removed, and 731 nets to route.
+The new flops joined chain 11 after ``u_csr/cmd_addr[14]``, a flop on their own clock leaf,
+so the chain has 606 flops. Max displacement was 13.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Violations after each pass
+     - Left
+   * - 1
+     - 731, the change's nets
+     - 1,295, 400, 343, 156, 107, 98, 66, 66
+     - 66
+   * - 2
+     - 85, named by those violations
+     - 196, 48, 31, 8, 8, 5, 5, 4
+     - 4
+   * - 3
+     - 116, named or within 0.5 um
+     - 312, 80, 63, 13, 13, 4, 4, 4
+     - 4 (moved to another site)
+   * - 4
+     - 31, named or within 0.5 um
+     - 117, 21, 12, 0
+     - 0
+
+The four rounds took 39 min (21:20 to 21:59 UTC: 17.5, 10, 8 and 2.5 min), against two
+full-block passes of over 20 min each on the first run. Only the nets of the four rounds
+were routed; every other wire stayed as it was. The worst read paths at SS
+before and after the change, from ``change_read_paths_before.rpt`` and
+``change_read_paths_after.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Before
+     - After the change, before timing repair
+   * - cmd_rdata
+     - +218.6 ps, cmd_addr[7] to cmd_rdata[10]
+     - -184.9 ps, cmd_addr[2] to cmd_rdata[0]
+   * - resp_rdata
+     - +9.3 ps, u_capture0 macro to resp_rdata[22]
+     - +7.5 ps, the same path
+   * - alarm[3:0]
+     - +464.6 ps
+     - +360.7 ps, alarm_mask[2] to alarm[1]
+
+Setup failed on 195 clk_core endpoints at SS, with 94 slew violations from the unbuffered
+copied cones. Hold passed (+8.2 ps at FF). The shift path into the new flops, which missed
+hold by 19 ps on the first run, now starts at a flop on the same leaf.
