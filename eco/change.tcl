@@ -332,7 +332,7 @@ foreach name $unrouted {
     error "net $name has no wires, but the change did not touch it"
   }
 }
-set violations [held_route $unrouted $flow_build/held/change $threads]
+set violations [held_route $unrouted $flow_build/held/change $threads $new_names]
 set report [open $reports/change_edits.txt w]
 puts $report "cells added: [llength $eco_cells] ([llength $eco_flops] flops)"
 puts $report "cells removed: [llength $removed]"

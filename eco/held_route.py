@@ -460,23 +460,39 @@ def layer_level(name):
     return int(match.group(1))
 
 
+def cell_boxes(path):
+    """Boxes of changed cells, one a line: x1 y1 x2 y2 layer, in database units."""
+    boxes = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                raise DefError(f"{path}:{number}: unparsed line '{line.strip()}'")
+            boxes.append(tuple(int(value) for value in fields[:4]) + (fields[4],))
+    return boxes
+
+
 def near(args):
-    """Signal nets with a shape on the violation's metal or the metal next to it, within the distance."""
+    """Nets with a shape within the distance of a box: signal nets near a violation's box on its
+    metal or the metal next to it, or with --cells any net near a changed cell's pin or obstruction
+    on that metal alone (a via on either of its metals)."""
     technology = read_technology(args.technology)
-    boxes = violation_boxes(args.report)
+    via_layers = technology[1]
+    boxes = violation_boxes(args.report) if args.report else cell_boxes(args.cells)
+    reach = 0 if args.cells else 1
     bins = {}
     for index, (x1, y1, x2, y2, layer) in enumerate(boxes):
         for bx in range((x1 - args.distance) // BIN, (x2 + args.distance) // BIN + 1):
             for by in range((y1 - args.distance) // BIN, (y2 + args.distance) // BIN + 1):
                 bins.setdefault((bx, by), []).append(index)
 
-    def close(layer, x1, y1, x2, y2):
-        level = layer_level(layer)
+    def close(levels, x1, y1, x2, y2):
         for bx in range(x1 // BIN, x2 // BIN + 1):
             for by in range(y1 // BIN, y2 // BIN + 1):
                 for index in bins.get((bx, by), ()):
                     bx1, by1, bx2, by2, box_layer = boxes[index]
-                    if abs(layer_level(box_layer) - level) <= 1 and x1 <= bx2 + args.distance and x2 >= bx1 - args.distance \
+                    if any(abs(layer_level(box_layer) - level) <= reach for level in levels) \
+                            and x1 <= bx2 + args.distance and x2 >= bx1 - args.distance \
                             and y1 <= by2 + args.distance and y2 >= by1 - args.distance:
                         return True
         return False
@@ -489,14 +505,16 @@ def near(args):
             continue
         for tokens in entries(body):
             name, header, wiring, rule = split_entry(tokens)
-            if wiring is None or "CLOCK" in header:
+            if wiring is None or (args.report and "CLOCK" in header):
                 continue
             rects, vias = shapes(name, wiring, rule, technology)
-            if any(close(*rect) for rect in rects) or any(close(v[0], v[2], v[3], v[2], v[3]) for v in vias):
+            if any(close((layer_level(r[0]),), *r[1:]) for r in rects) or any(
+                    close((layer_level(via_layers[v[1]][1]), layer_level(via_layers[v[1]][2])), v[2], v[3], v[2], v[3])
+                    for v in vias):
                 names.append(name)
     with open(args.out, "w") as stream:
         stream.write("".join(name + "\n" for name in names))
-    print(f"near: {len(names)} signal nets within {args.distance} of the violations of {args.report}")
+    print(f"near: {len(names)} signal nets within {args.distance} of the boxes of {args.report or args.cells}")
 
 
 def main():
@@ -512,7 +530,9 @@ def main():
     step.add_argument("--margin", type=int, default=5000, help="held metal kept around the guides, database units")
     step = steps.add_parser("near")
     step.add_argument("--def-in", required=True)
-    step.add_argument("--report", required=True)
+    boxes = step.add_mutually_exclusive_group(required=True)
+    boxes.add_argument("--report", help="a detailed router's violation report")
+    boxes.add_argument("--cells", help="boxes of changed cells: x1 y1 x2 y2 layer a line")
     step.add_argument("--technology", required=True)
     step.add_argument("--distance", type=int, required=True, help="database units")
     step.add_argument("--out", required=True)

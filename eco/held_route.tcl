@@ -161,6 +161,48 @@ proc held_wire_end {} {
   $::held_encoder end
 }
 
+# Pin and obstruction shapes on M1 and M2 of the named cells, in the block's coordinates, one a
+# line (x1 y1 x2 y2 layer). The location is the lower left corner of the placed cell.
+proc held_route_write_cell_shapes {names path} {
+  set block [ord::get_db_block]
+  set out [open $path w]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "held-wire route: cell $name is not in the database"
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} continue
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch $orient {
+        R0 { set box [list $x1 $y1 $x2 $y2] }
+        MX { set box [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+        MY { set box [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+        R180 { set box [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+        default { error "held-wire route: cell $name has orientation $orient" }
+      }
+      lassign $box x1 y1 x2 y2
+      puts $out "[expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] [$layer getName]"
+    }
+  }
+  close $out
+}
+
 # Signal and clock nets with two pins or more and no wires: the nets that a session unrouted.
 proc held_route_unrouted_nets {} {
   set names {}
@@ -192,12 +234,40 @@ proc held_route_violation_nets {report} {
   return [dict keys $names]
 }
 
-proc held_route {names dir threads} {
+# A cell that the stage added, resized or moved may now lie under the wires of a net that it
+# did not touch. The router sees held metal only as an obstacle to the nets that it routes, so
+# it never reports such a wire over a pin: on the first run with held wires, sign-off's LVS
+# found two shorts of that kind. Nets with metal within 36 nm of an M1 or M2 shape of those
+# cells (the M1 end-of-line spacing) are routed too.
+proc held_route {names dir threads {cells {}}} {
   if {![llength $names]} {
     error "held-wire route: no net to route"
   }
   file mkdir $dir
   set block [ord::get_db_block]
+  if {[llength $cells]} {
+    held_route_write_cell_shapes $cells $dir/cells.boxes
+    write_def $dir/cells.def
+    held_route_write_technology $dir/cells.technology
+    exec python3 eco/held_route.py near --def-in $dir/cells.def --cells $dir/cells.boxes \
+      --technology $dir/cells.technology --distance 36 --out $dir/cells.near >@ stdout 2>@ stderr
+    set in [open $dir/cells.near]
+    set under {}
+    foreach name [split [string trim [read $in]] "\n"] {
+      if {$name ne "" && [lsearch -exact $names $name] < 0} { lappend under $name }
+    }
+    close $in
+    if {[llength $under]} {
+      global_route -start_incremental
+      foreach name $under {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      global_route -end_incremental
+      lappend names {*}$under
+    }
+    puts "held-wire route: [llength $under] nets with metal at the changed cells are routed too"
+  }
   set violations [held_route_round $names $dir 1 $threads]
   puts "held-wire route, round 1: [llength $names] nets, $violations violations"
   # A violation with held metal that the router cannot move: the nets that the violations name,

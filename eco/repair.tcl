@@ -10,7 +10,9 @@ rename detailed_route_num_drvs held_route_stock_num_drvs
 proc detailed_route {args} {
   set drc_file [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
   set dir $::flow_build/held/[file tail [file rootname $drc_file]]
-  set ::held_violations [held_route [held_route_unrouted_nets] $dir $::threads]
+  # flow/eco.tcl keeps its new and resized cells in ::changed.
+  set cells [lmap inst $::changed {$inst getName}]
+  set ::held_violations [held_route [held_route_unrouted_nets] $dir $::threads $cells]
 }
 proc detailed_route_num_drvs {} {
   return $::held_violations
