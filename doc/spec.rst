@@ -1279,7 +1279,17 @@ Placement, scan and routing
   back into the database with odb's wire encoder. A routed shape that does not lie at least
   2 um inside the region whose metal the scratch session held stops the stage.
 - A violation that the router cannot mend against held metal names its nets. Those nets,
-  held or routed, lose their wires and are routed again in a further round, two at most.
+  held or routed, lose their wires and are routed again in a further round. From the third
+  round on, the nets with metal within 0.5 um of a violation go with them. Four rounds are
+  run at most, and what they leave is mended by the router on the whole block.
+- The router reports held metal only as an obstacle to the nets it routes. It does not
+  report a held wire that crosses the pin of a new cell. Nets with metal within 36 nm of
+  an M1 or M2 shape of a new, resized or moved cell are therefore routed in the first
+  round too.
+- Open: the router does not report corner-to-corner spacing between its wires and held
+  metal either. On the second run, sign-off's routing and DRC checks found about 200 such
+  violations, each involving a routed net (runs/eco_release12.rst). The held-wire route
+  needs a checking step before it can hand over a clean database.
 
 Targets of the ECO
 ------------------
@@ -1288,17 +1298,20 @@ The ECO's configuration keeps ports, pins, pin order, outline, clock tree and pl
 release 1.1 (its [frozen] table), with the new flops and the removed gates excepted by name.
 The check leaves fill out. The figures that measure the change are goals in that file:
 
-- Cells added. The cones of the 14 listed registers, 303 cells with the five flops on the
-  first run (runs/eco_release12.rst), and the cells that timing repair adds after them.
-- Cells removed. The gates of the released cones that drive nothing once the registers are
-  rewired, 215 on the first run.
-- Cells resized and moved. Only timing repair resizes a released cell, and only new and
-  resized cells move, so both stay near zero.
-- Nets rerouted. The nets of new cells and the nets that gained or lost a pin, 732 on the
-  first run, and the neighbours that the router moves.
-
-The goals are recorded without bounds until one full run of the ECO has measured them, and
-their bounds are then set from that run with room for its timing repair.
+- Cells added, at most 400. The cones of the 14 listed registers are 303 cells with the five
+  flops, and the timing repair after them added 8 buffers on the second run
+  (runs/eco_release12.rst), 311 in all. The bound leaves room for a repair about ten times
+  as large.
+- Cells removed, at most 250. The gates of the released cones that drive nothing once the
+  registers are rewired: 215 on both runs.
+- Cells resized, at most 40. Only timing repair resizes a released cell: 14 on the second
+  run.
+- Cells moved, at most 20. Only new and resized cells move in legalization: one resized
+  cell moved on the second run.
+- Nets rerouted, at most 1,600. The nets of new and moved cells, the nets that gained or
+  lost a pin, the nets that the held-wire route's further rounds route again, and the nets
+  with metal at the changed cells: 1,098 on the second run, before the last of these was
+  added (176 nets more on the change stage of the third run).
 
 Verification plan
 =================

@@ -277,3 +277,86 @@ before and after the change, from ``change_read_paths_before.rpt`` and
 Setup failed on 195 clk_core endpoints at SS, with 94 slew violations from the unbuffered
 copied cones. Hold passed (+8.2 ps at FF). The shift path into the new flops, which missed
 hold by 19 ps on the first run, now starts at a flop on the same leaf.
+
+Timing sessions, fill and GDS
+-----------------------------
+
+- Functional session at SS and FF: 7 buffers on 3 nets for slew, 31 cells resized and one
+  load split for setup. That makes 31 new or resized cells, and 65 nets to route. The
+  held-wire route needed two rounds: 65 nets left 1 violation, and the 2 nets that it named
+  left none. After extraction: setup +7.6 ps at SS, hold +8.4 ps at FF, and no slew or
+  capacitance violation.
+- Shift sessions at FF and at SS, and the functional session after them: no failing
+  endpoint, so the database passed through.
+- Fill, the final database and the GDS followed. ``make eco-gds`` took 1 h 15 min (21:16
+  to 22:31 UTC).
+
+Sign-off of the second run
+--------------------------
+
+``signoff run signoff/cotopaxi_jm_eco.toml -j 8 --record`` from the project's checkout at
+commit d3e49c3, on this build through the checkout's ``build`` link, took 43 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cotopaxi_jm_eco (not signed off): 25 passed; failed: frozen, routing, drc, lvs;
+   not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  frozen   fail placement: 1 changes: _3845_ (was 115.29 66.96 R0, is 115.236 66.96 R0)
+   FAIL  lvs      fail shorts: 2 shorts: eco_u_csr__0088_ to eco_u_csr__0493_ to u_fft/u_peaks/_1693_,
+                  the inside of u_csr/alarm_mask[0]$_SDFFE_PP1P_ to u_fft/u_peaks/_0031_
+   FAIL  routing  fail rules/Corner_Spacing/M2: 98, rules/Corner_Spacing/M3: 154, rules/Short/M2: 3
+   FAIL  drc      fail rule/M2.S.6: 77, rule/M3.S.6: 121 (corner-to-corner spacing, 20 nm)
+
+Passed among the 25 checks:
+
+- equiv, bench (12 runs), mutants (29 of 30 and 18 of 20, survivors 14, 92 and 109) and
+  coverage (99.40% of lines, 98.68% of branches);
+- rtl and gatesim;
+- slack, 39 of 39: setup +7.6 ps at SS and hold +8.4 ps at FF;
+- electrical, clocks, crossings and ir (1.47%);
+- lock, which passed because the checkout sits beside the specification's lock folder.
+
+The goals, without bounds then, measured:
+
+- cells_added 311;
+- cells_removed 215;
+- cells_resized 14;
+- cells_moved 1;
+- nets_rerouted 1,098.
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` were not kept, since the run
+failed.
+
+The failures have three causes:
+
+- **Placement:** ``_3845_`` was resized by the functional session's repair and moved by
+  0.054 um in its legalization. The issue allows resized cells as listed exceptions, but the
+  name depends on the repair, so it is not listed yet.
+- **LVS shorts:** a new cell was placed under the wire of a net that the change did not touch.
+  The scratch router sees held metal only as an obstacle to the nets that it routes, so it
+  never reported the wire over the pins. Since commit 436861c, nets with metal within 36 nm
+  of an M1 or M2 shape of a new, resized or moved cell are routed in the first round too.
+- **Corner spacing:** each routing violation names a net that the held-wire route routed
+  (221 with one held net, 33 between two nets routed in different rounds). The router's
+  checker (``drt::check_drc``) was run on the database over the box from (140, 60) to
+  (220, 125) um. It found 236 corner-spacing violations and 3 shorts. On release 1.1's
+  signed-off database, the same box gave 7 and none. The other kinds it reports came in
+  about the same numbers on both:
+
+  - end-of-line keep-out: 140 against 142;
+  - end-of-line spacing: 19 against 22;
+  - metal spacing: 30 against 29;
+  - minimum width: 6 against 5.
+
+  So the scratch router does not check corner spacing between its wires and held metal.
+
+Open
+----
+
+- A checking step after the held-wire rounds: the router's checker around the changed region,
+  and a further round for the nets of each corner spacing or short that names a routed net.
+  A first trial over the box of every cell on a routed net covered most of the die and ran
+  out of memory (36 GB), so the check must run on the changed region in tiles.
+- A third run of the ECO stages with the rule for nets at the changed cells started at
+  22:51 UTC. Its change stage routed 907 nets in the first round (731 and 176 at the changed
+  cells) and left 56 violations for further rounds.

@@ -23,22 +23,27 @@ except = ["u_csr/alarm_mask*", "u_csr/cmd_sel*10*", "u_csr/_*_", "u_hist1._2927_
 reason = "release 1.2 adds ALARM_MASK and its write select as five new scan flops on a clk_core leaf net; the released cones of the changed csr registers lose their dead gates, which carry the synthesis numbering u_csr/_N_, and two gates of histogram engines 1 and 2 whose only load was the released read mux"
 
 # ECO TARGETS
-# Recorded only until the first full run of the ECO measures them; doc/spec.rst gives the
-# reasons of the bounds that follow.
+# Bounds from the second run of the ECO stages (runs/eco_release12.rst) with room for its timing
+# repair; doc/spec.rst (Release 1.2 ECO, Targets of the ECO) gives the reason of each.
 [[goal]]
 figure = "cells_added"
+max = 400
 
 [[goal]]
 figure = "cells_removed"
+max = 250
 
 [[goal]]
 figure = "cells_resized"
+max = 40
 
 [[goal]]
 figure = "cells_moved"
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
+max = 1600
 
 [[mode]]
 name = "func"
