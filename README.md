@@ -55,18 +55,35 @@ database and the commit that recorded its sign-off.
 |---|---|---|---|
 | 1.0 | dc88565 (clean `make signoff` started on 5b44148) | fa28e32, runs/signoff_closure.rst | `signoff run --release`: SIGNOFF FAIL |
 | 1.1 | f09a3c6 | 636c888 and 306dc77, runs/signoff_final.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
-| 1.2 | not yet built by a clean `make signoff` | runs/eco_release12.rst (first run of the ECO stages, stopped in its route) | not signed off |
+| 1.2 | not yet built by a clean `make signoff` | runs/eco_release12.rst (second run of the ECO stages, on a rebuilt release 1.1) | SIGNOFF FAIL: frozen, routing, drc, lvs |
 
 ### Release 1.2 (not signed off)
 
 Release 1.2 adds ALARM_MASK (0x002C) and ID 0x434A_0002 (doc/interface.rst, Revisions) as a
-functional ECO on release 1.1's database, built by `make signoff` after release 1.1 and signed
-off with `signoff/cotopaxi_jm_eco.toml`. Its bench passes on the patched RTL (12 of 12 runs,
-mutants 29 of 30 and 18 of 20, coverage 99.40% of lines and 98.68% of branches). The first
-run of its stages (runs/eco_release12.rst) copied 303 cells into a rebuilt release 1.1
-database, removed 215 and stopped in the detailed route of 732 nets. No ECO database has been
-signed off yet, so the hand-off views, doc/integration.rst and doc/gray_bus_report.rst are
-still those of release 1.1.
+functional ECO on release 1.1's database. `make signoff` builds it after release 1.1, and
+`signoff/cotopaxi_jm_eco.toml` signs it off. Its bench passes on the patched RTL: 12 of 12
+runs, mutants 29 of 30 and 18 of 20, and coverage of 99.40% of lines and 98.68% of
+branches.
+
+The second run of its stages (runs/eco_release12.rst) ran on a `make gds` rebuild of
+release 1.1, and `signoff run` of release 1.1's configuration passes on that rebuild (28
+passed). The ECO's database, shown in `runs/eco_change.png` with the ECO's cells
+highlighted, gave:
+
+- `SIGNOFF FAIL cotopaxi_jm_eco: 25 passed; failed: frozen, routing, drc, lvs`.
+- Passed: equivalence with the patched netlist, bench, mutants, coverage, rtl and gatesim.
+- Timing: setup +7.6 ps at SS and hold +8.4 ps at FF.
+- The failures have three causes:
+  - One resized cell moved in legalization and is not yet a listed exception.
+  - Two new cells lie under the wires of untouched nets, which is an LVS short.
+  - About 200 corner-to-corner spacing violations lie between the ECO's wires and held
+    wires.
+
+The ECO routes only the nets that it touches, around the held wires of all the others (the
+held-wire route, doc/spec.rst, Release 1.2 ECO). The scratch router does not report
+violations against held metal by every rule. For the LVS shorts, the flow now also routes
+the nets at the changed cells; no sign-off has judged that yet. The corner spacing is open. The hand-off views, doc/integration.rst and
+doc/gray_bus_report.rst are still those of release 1.1.
 
 ### Release 1.1 (signed off)
 
@@ -105,8 +122,10 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
   `design.json`).
 - `eco/`: the functional ECO of release 1.2 on release 1.1's database: the RTL and
   testbench change as patches (`rtl.patch`, `tb.patch`), the changed-register list, the
-  cone copy (`patch.py`), the change stage (`change.tcl`), its make rules and the design
-  file of the ECO's sign-off configuration.
+  cone copy (`patch.py`), the change stage (`change.tcl`), the held-wire route
+  (`held_route.tcl`, `held_route_session.tcl`, `held_route.py`), the timing sessions
+  (`repair.tcl`, release 1.1's `flow/eco.tcl` with the held-wire route as its router), its
+  make rules and the design file of the ECO's sign-off configuration.
 - `model/`: the bit-accurate reference model, its proofs and `gen_vectors.py`, which writes
   the FFT vectors in `tests/cases/`.
 - `constraints/`: the SDC of the `func` and `shift` modes.
@@ -147,7 +166,8 @@ capture macro enable check, the Gray-bus report and the clock report on the extr
 database, the SLVT share, the scan shift simulation and the floorplan and scan check. `make
 check-selftest` runs each own check once on a bad input and requires it to fail, `make
 check-views-selftest` does the same for the views' read-back checks, and `make eco-selftest`
-for the ECO's changed-register check.
+for the ECO's changed-register check and the held-wire route's DEF steps (`make
+held-route-selftest`, which CI runs too).
 
 The stages after synthesis are floorplan and grid, scan swap, placement, scan stitching,
 clock trees, shift-mode hold (one session a corner), global route with repair, detailed
@@ -165,8 +185,9 @@ The ECO of release 1.2 (doc/spec.rst, Release 1.2 ECO) synthesizes the patched R
 same settings, copies the fan-in cones of the changed registers into release 1.1's final
 database, removes the gates left driving nothing, places the new cells beside their loads
 with every other cell locked, joins the new flops to a scan chain and reroutes the touched
-nets. The release 1.1 ECO sessions then run on it in `build/eco/flow`, followed by fill, the
-final database and the GDS.
+nets with every other wire held. The release 1.1 ECO sessions then run on it in
+`build/eco/flow` with the same held-wire route, followed by fill, the final database and the
+GDS.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
@@ -192,16 +213,24 @@ with a functional check after the shift repairs; sign-off with SIGNOFF PASS from
 Gray-bus report and the integration notes; the own checks, each seen to fail on a bad
 input. For release 1.2: the change as RTL and testbench patches, the interface and
 specification of both releases, review row DR-19 with its tests, the changed-register check
-of the ECO with its self-test, and the ECO stages through the change stage.
+of the ECO with its self-test, the ECO stages to a GDS with the held-wire route, and release
+1.1's configuration passing on a rebuilt release 1.1 database.
 
 Nothing stands in `signoff/pending`.
 
 Also open:
-- Release 1.2 has no signed-off database: one clean `make signoff` with both configurations
-  has not run. The first run of the ECO stages stopped in the ECO's detailed route, which
-  walks every routed net of the block and took as long as a functional ECO route of release
-  1.1 (runs/eco_release12.rst). The ECO's goals are recorded without bounds until a full
-  run measures them.
+- Release 1.2 has no signed-off database. The second run of the ECO stages gave SIGNOFF
+  FAIL (frozen, routing, drc, lvs; runs/eco_release12.rst). Three things are open:
+  - The held-wire route needs a checking step after its rounds, because the scratch router
+    does not report corner spacing against held metal. The router's checker run on the
+    whole span of the routed nets ran out of memory, so the check must run on tiles of the
+    changed region.
+  - The resized cells that move need listing as [frozen] exceptions.
+  - A third run with the rule for nets at the changed cells had not finished at the time of
+    writing.
+- One clean `make signoff` with both configurations has not run, and it does not fit a
+  session yet: release 1.1 alone took 4 h 42 min to the GDS here, the ECO stages 1 h 15 min,
+  and each sign-off run about 45 min.
 - A rebuild of release 1.1 (`make gds` of c91b9d2) matched the signed-off run up to global
   route but not after detailed route (setup +9.3 ps at SS against +0.4 ps), so the detailed
   route does not repeat exactly here.
