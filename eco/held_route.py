@@ -9,6 +9,8 @@ hold:   writes a copy of the changed database's DEF in which every routed net th
         router's passes over empty regions cost little.
 near:   names the routed nets of a DEF whose shapes come within a distance of the boxes of a
         router's violation report, so that a further round can route them too.
+tiles:  names the square tiles of the die that a guide of the listed nets touches, for the
+        router's checker, which needs more memory than the machine has for the whole die.
 splice: reads the listed nets' routing from the router's DEF and writes it as Tcl that builds
         each net's wire in the changed database with odb's wire encoder. A routed shape outside
         the corridor stops it, since the router did not see the metal there.
@@ -517,6 +519,28 @@ def near(args):
     print(f"near: {len(names)} signal nets within {args.distance} of the boxes of {args.report or args.cells}")
 
 
+def tiles(args):
+    route = read_names(args.route)
+    x1, y1, x2, y2 = args.die
+    touched = set()
+    for path in args.guides:
+        area = Corridor(path, route, 0)
+        for lines in area.guides.values():
+            for line in lines:
+                gx1, gy1, gx2, gy2 = (int(value) for value in line.split()[:4])
+                for tx in range((gx1 - x1) // args.size, (gx2 - x1) // args.size + 1):
+                    for ty in range((gy1 - y1) // args.size, (gy2 - y1) // args.size + 1):
+                        touched.add((tx, ty))
+    if not touched:
+        raise DefError("no guide of a listed net")
+    with open(args.out, "w") as stream:
+        for tx, ty in sorted(touched):
+            box = (x1 + tx * args.size, y1 + ty * args.size,
+                   min(x2, x1 + (tx + 1) * args.size), min(y2, y1 + (ty + 1) * args.size))
+            stream.write(" ".join(str(value) for value in box) + "\n")
+    print(f"tiles: {len(touched)} tiles of {args.size} touched by the guides of {len(route)} nets")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -536,6 +560,12 @@ def main():
     step.add_argument("--technology", required=True)
     step.add_argument("--distance", type=int, required=True, help="database units")
     step.add_argument("--out", required=True)
+    step = steps.add_parser("tiles")
+    step.add_argument("--route", required=True)
+    step.add_argument("--guides", nargs="+", required=True)
+    step.add_argument("--die", type=int, nargs=4, required=True)
+    step.add_argument("--size", type=int, required=True)
+    step.add_argument("--out", required=True)
     step = steps.add_parser("splice")
     step.add_argument("--guides", required=True)
     step.add_argument("--margin", type=int, default=5000)
@@ -545,7 +575,7 @@ def main():
     step.add_argument("--tcl", required=True)
     args = parser.parse_args()
     try:
-        {"hold": hold, "near": near, "splice": splice}[args.step](args)
+        {"hold": hold, "near": near, "tiles": tiles, "splice": splice}[args.step](args)
     except (DefError, ValueError, IndexError) as error:
         sys.exit(f"eco/held_route.py {args.step}: {error}")
 

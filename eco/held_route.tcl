@@ -8,8 +8,10 @@
 # guides of this session's global route. Their routing is read back from the scratch DEF and
 # built into this database with odb's wire encoder (eco/held_route.py splice). A net that the
 # scratch route leaves in a violation with fixed metal is routed again in a further round with
-# the nets that its violations name (and, from the third round, the nets beside them). What four
-# rounds leave is mended by the router on the whole block.
+# the nets that its violations name (and, from the third round, the nets beside them). The
+# router's checker then reads the database around the routed nets, and mending rounds route the
+# nets of the corner spacings and shorts that it finds. What the rounds leave is mended by the
+# router on the whole block.
 #
 # held_route nets dir threads: routes the named nets, whose wires are already removed and whose
 # global routes are current, and returns the violations that the scratch route left.
@@ -215,6 +217,58 @@ proc held_route_unrouted_nets {} {
   return $names
 }
 
+# The nets of the corner-spacing violations and shorts that the router's checker finds on the
+# tiles of the routed nets, where one of the nets is one that a round of this route routed.
+# The checker's other kinds (end of line, spacing, width) are left out: it reports them in
+# about the same numbers on release 1.1's signed-off database, whose routing sign-off passes.
+proc held_route_checked_nets {dir tag threads} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  set nets_files [glob -nocomplain $dir/round*.nets]
+  foreach file $nets_files {
+    set in [open $file]
+    foreach name [split [string trim [read $in]] "\n"] { dict set routed $name 1 }
+    close $in
+  }
+  set out [open $dir/$tag.routed w]
+  puts $out [join [dict keys $routed] "\n"]
+  close $out
+  set die [$block getDieArea]
+  exec python3 eco/held_route.py tiles --route $dir/$tag.routed --guides {*}[glob $dir/round*.held.guides] \
+    --die [$die xMin] [$die yMin] [$die xMax] [$die yMax] --size 67000 --out $dir/$tag.tiles >@ stdout 2>@ stderr
+  set_thread_count $threads
+  set in [open $dir/$tag.tiles]
+  set text ""
+  set index 0
+  foreach line [split [string trim [read $in]] "\n"] {
+    drt::check_drc -output_file $dir/$tag.tile$index.rpt -box $line
+    set report [open $dir/$tag.tile$index.rpt]
+    append text [read $report]
+    close $report
+    incr index
+  }
+  close $in
+  set named [dict create]
+  set kinds [dict create]
+  foreach violation [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
+    set kind [string trim [lindex [split $violation "\n"] 0]]
+    dict incr kinds $kind
+    if {$kind ni {"Corner Spacing" "Short"}} continue
+    set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $violation] {set name}]
+    set touches 0
+    foreach name $nets {
+      if {[dict exists $routed $name]} { set touches 1 }
+    }
+    if {!$touches} continue
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set named $name 1 }
+    }
+  }
+  puts "held-wire route, $tag: the router's checker found $kinds on $index tiles; [dict size $named] nets to route again"
+  return [dict keys $named]
+}
+
 # Signal and clock nets that the violations of a round's report name.
 proc held_route_violation_nets {report} {
   set block [ord::get_db_block]
@@ -297,6 +351,29 @@ proc held_route {names dir threads {cells {}}} {
     global_route -end_incremental
     set violations [held_route_round $named $dir $round $threads]
     puts "held-wire route, round $round: [llength $named] nets named by the violations, $violations violations"
+  }
+  # The scratch router checks its nets against held metal, but not by every rule: on the second
+  # run with held wires, sign-off's routing check found 252 corner-spacing violations, each
+  # with a net that a round had routed, which no round reported. The router's own checker then
+  # reads the database on each 67 um tile that a routed net's guide touches (the whole die at
+  # once took over 36 GB), and the nets of each corner spacing or short that names a routed
+  # net are routed again in a mending round, three at most. What the checker still finds after
+  # them counts as violations.
+  for {set mend 1} {$violations == 0} {incr mend} {
+    set named [held_route_checked_nets $dir mend$mend $threads]
+    if {![llength $named]} break
+    if {$mend > 3} {
+      set violations [llength $named]
+      break
+    }
+    global_route -start_incremental
+    foreach name $named {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set violations [held_route_round $named $dir mend$mend $threads]
+    puts "held-wire route, mending round $mend: [llength $named] nets, $violations violations"
   }
   # Violations that four rounds leave are mended by the router on the whole block, as the ECO
   # sessions of release 1.1 route: every wire stays, but the router may move any of them.
