@@ -350,13 +350,48 @@ The failures have three causes:
 
   So the scratch router does not check corner spacing between its wires and held metal.
 
+Third run of the ECO stages
+===========================
+
+``make eco-gds THREADS=8`` in the same clone with the ECO scripts of commit 436861c, which
+also routes the nets with metal at the changed cells, started at 22:51 UTC.
+
+- Change stage: 176 nets with metal within 36 nm of a new cell's pin or obstruction joined
+  the 731, so 907 nets were routed in round 1 (56 violations left), 70 in round 2 (3 left),
+  and 99 in round 3 (none left). Setup -185.6 ps at SS before repair, hold +8.1 ps at FF.
+- Functional session: 27 new or resized cells, 57 nets, and 11 nets at the changed cells.
+  Round 1 left 1 violation, and round 2 none. After extraction: setup +2.1 ps at SS, hold
+  +8.3 ps at FF, and no slew or capacitance violation.
+- Shift sessions: no failing endpoint.
+
+The router's checker (``drt::check_drc``) ran on a copy of this run's changed database, on
+each 67 um tile that a routed net's guide touches. There were 5 tiles, one session, 6
+threads, and the check took 335 s. It found 258 corner-spacing violations and no short. The
+other kinds came in the numbers that it also reports on release 1.1's database. 391
+nets are named by a corner spacing with a routed net. One mending round routed them with
+everything else held. Its violations after each pass were 1,068, 238, 191, 10, 5, 5, 2 and
+2, in 20 min with another route running beside it.
+
+The check after that round found 266 corner-spacing violations, and they named the same 391
+nets (6 tiles, 31 min beside the other route). The mending round routed both nets of each
+violation as regular nets, and the corner spacing stayed. So the scratch router does not
+keep corner spacing even between its own nets, while the checker in the flow's database
+finds it. The next step is to find out why. The two sessions differ in how the technology
+is read: from the LEF in the scratch session, from the flow's database in the other. The
+settings of the router may differ too. One way to tell is to check a scratch route with
+the checker inside the scratch session.
+
+Since commit 9a73b8d the held-wire route runs that check after its rounds, and up to three
+mending rounds for the nets that it names. What the check still finds after them counts as
+violations, and the router on the whole block mends them. After the trial above, that means
+the whole-block route runs on every ECO stage until the cause is found. The step has not
+yet run inside a stage.
+
 Open
 ----
 
-- A checking step after the held-wire rounds: the router's checker around the changed region,
-  and a further round for the nets of each corner spacing or short that names a routed net.
-  A first trial over the box of every cell on a routed net covered most of the die and ran
-  out of memory (36 GB), so the check must run on the changed region in tiles.
-- A third run of the ECO stages with the rule for nets at the changed cells started at
-  22:51 UTC. Its change stage routed 907 nets in the first round (731 and 176 at the changed
-  cells) and left 56 violations for further rounds.
+- The checking step inside the stages, and a sign-off of a database that it made. A first
+  trial of the check over the box of every cell on a routed net covered most of the die and
+  ran out of memory (36 GB), hence the tiles.
+- The third run's database was not signed off: its GDS came after this record, and the
+  check above shows that it still carries the corner spacing.

@@ -221,10 +221,11 @@ Nothing stands in `signoff/pending`.
 Also open:
 - Release 1.2 has no signed-off database. The second run of the ECO stages gave SIGNOFF
   FAIL (frozen, routing, drc, lvs; runs/eco_release12.rst). Three things are open:
-  - The held-wire route needs a checking step after its rounds, because the scratch router
-    does not report corner spacing against held metal. The router's checker run on the
-    whole span of the routed nets ran out of memory, so the check must run on tiles of the
-    changed region.
+  - The scratch router of the held-wire route does not keep corner-to-corner spacing. A
+    mending round that routed both nets of each violation left all of them. The router's
+    checker in the flow's database does find them. The route now checks in tiles after its
+    rounds and falls back to the router on the whole block. That costs a full route on
+    each ECO stage until the cause is found, and it has not run inside a stage yet.
   - The resized cells that move need listing as [frozen] exceptions.
   - A third run with the rule for nets at the changed cells had not finished at the time of
     writing.
