@@ -107,7 +107,8 @@
       "+test=tones",
       "+test=lockloss",
       "+test=strobe",
-      "+test=axi"
+      "+test=axi",
+      "+test=alarmmask"
     ]
   },
   "spec": "doc/spec.rst",

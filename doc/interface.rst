@@ -250,7 +250,8 @@ BVALID and RVALID. The rules are:
   window gets SLVERR.
 - A write that gets SLVERR changes nothing, including the other fields of the register.
 - Reserved bits read 0 and ignore writes.
-- If a read and a write are both ready in the same cycle, the write goes first.
+- Transfers take effect in the order in which the slave accepts them. When a read and a
+  write are both presented and either can be accepted, the write is accepted first.
 
 
 Register map
@@ -414,7 +415,8 @@ Fields
    * - member [4n]
      - Lane n is in the common-mode member set.
    * - locked [4n+1]
-     - Lock bit of lane n's latest popped word, 0 after the core reset.
+     - Lock bit of lane n's latest popped word while the lane is enabled, 0 while it is
+       disabled and after the core reset.
    * - stalled [4n+2]
      - Lane n's read side is stopped for a reset handshake or waits for a stopped rclk.
    * - awaiting_tag [4n+3]
@@ -423,7 +425,7 @@ Fields
      - Keep every 1st (0), 4th (1) or 16th (2 or 3) sample.
    * - START_ON_TAG
      - 1: the capture starts at the next sample from a tagged word. 0: at the next
-       sample.
+       sample. An ARM uses the DECIM and START_ON_TAG of its own write.
    * - CAP_STATUS busy[n], done[n]
      - busy while lane n's capture is armed or capturing, done when it holds 1,024
        samples. ARM clears done.
@@ -446,7 +448,8 @@ buffer handshake after the reset has finished.
 FAULT bits are set by events and cleared by writing 1. Changes to LANE_EN, TIE_CFG,
 HIST_CFG, HIST_EN and CM_THRESH apply to words and samples that reach the unit after the
 write. Words and samples already in a pipeline may see the old or the new value, and
-that order is free.
+that order is free. FREQ_SHIFT and VOTE_GAIN of one write may take effect on different
+words.
 
 
 Memory windows
@@ -492,10 +495,10 @@ The windows cover 0x1000 to 0x17FF, 0x2000 to 0x47FF, 0x6000 to 0x87FF, 0xA000 t
 0xEFFF. The ranges 0x1800 to 0x1FFF, 0x4800 to 0x5FFF, 0x8800 to 0x9FFF and 0xF000 to
 0xFFFF are unmapped.
 
-A capture write of sample s with s[1:0] = 0, 1 or 2 goes into staging slot s[1:0]. A
-write with s[1:0] = 3 writes word s[9:2] as {WDATA[15:0], slot 2, slot 1, slot 0}, so
-software writes the four samples of a word in order. Staged samples are not seen by
-reads until the word is written.
+Each lane has its own three staging slots. A capture write of sample s with s[1:0] = 0,
+1 or 2 goes into staging slot s[1:0]. A write with s[1:0] = 3 writes word s[9:2] as
+{WDATA[15:0], slot 2, slot 1, slot 0}, so software writes the four samples of a word in
+order. Staged samples are not seen by reads until the word is written.
 
 SRAM contents are not changed by any reset. Captures, tables and the spectrum read back
 what was last written, which in simulation is X until written. The histogram counters
@@ -546,8 +549,10 @@ Where requests meet
      - SLVERR.
    * - Capture window access while that lane's capture or the FFT is busy
      - SLVERR, nothing written.
-   * - AXI read and write ready in the same cycle
-     - The write goes first, so a read of the same address returns the new value.
+   * - AXI read and write presented together
+     - The write is accepted first, so a read of the same address returns the new value.
+       While an earlier write's response waits for BREADY, no write is accepted and a
+       presented read goes first.
    * - FAULT bit set and cleared in the same cycle
      - The bit stays set.
    * - ALARM_MASK write in the cycle a fault sets
@@ -604,7 +609,7 @@ handshake has finished, and that needs a running rclk on that lane.
 Revisions
 =========
 
-This document describes release 1.2. Release 1.1 differs only in the control port:
+This document describes release 1.2. Release 1.1 differs as follows:
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +627,12 @@ This document describes release 1.2. Release 1.1 differs only in the control por
    * - ``alarm[n]``, n = 0 to 3
      - ALARM_EN[n] & OR(FAULT[4n+3:4n])
      - ALARM_EN[n] & OR(FAULT[4n+3:4n] & ALARM_MASK[3:0])
+   * - FREQ_SHIFT written while a lane streams
+     - A word can take the old FREQ_SHIFT for its fraction update and the new one for
+       its prediction. The lane's later TIE samples then stay off by one LSB or more (up
+       to about one UI when FREQ_SHIFT is lowered) until its next origin restart.
+     - Each word carries the FREQ_SHIFT of its fraction update to its prediction.
 
 With ALARM_MASK at its reset value, the ports of release 1.2 behave exactly as those of
-release 1.1, apart from the ID value and the accesses to 0x002C.
+release 1.1, apart from the ID value, the accesses to 0x002C and the TIE samples after a
+FREQ_SHIFT write while a lane streams.

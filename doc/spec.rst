@@ -208,15 +208,16 @@ Deskew and TIE
 4. Otherwise the word produces a sample by the arithmetic below.
 
 Restart is pending after lock loss, a timeout, a reset handshake and an enable. The
-``locked`` status is the lock bit of the lane's latest popped word, and it is 0 after
-reset.
+``locked`` status is the lock bit of the lane's latest popped word while the lane is
+enabled. It is 0 while the lane is disabled and after the core reset.
 
 Per enabled lane, a counter of core cycles since the last pop (or since the enable or
 the end of a handshake) sets fault TIMEOUT when it reaches 32. It then removes the lane
 from the member set and sets restart pending. The counter holds at 32 until the next
-pop, so one silence sets the fault once. While ``stalled`` is high on an enabled lane,
-fault RESET is set in every cycle, the lane leaves the member set and restart is
-pending. Disabling a lane removes it from the member set.
+pop, so one silence sets the fault once. The counter is held at 0 while ``stalled`` is
+high. While ``stalled`` is high on an enabled lane, fault RESET is set in every cycle,
+the lane leaves the member set and restart is pending. Disabling a lane removes it from
+the member set.
 
 Arithmetic
 ----------
@@ -235,6 +236,9 @@ c = code (0 to 255), v = vote sum (-64 to 64). ``sat16`` saturates to -32768 to 
    corr  = (v * VOTE_GAIN) >>> 3
    tie   = sat16(acc' + corr)
    prev_code' = c
+
+Both uses of s in a word, pred and frac', take the same FREQ_SHIFT, which is sampled once
+per word at the fraction update.
 
 On an origin restart the word gives acc' = 0, frac' = 0, prev_code' = c and
 tie = sat16(corr). The sample's ``origin`` flag equals the word's tag. The TIE unit is
@@ -1384,7 +1388,14 @@ Project scripts cover what the sign-off command does not measure:
 Revisions
 =========
 
-This document describes release 1.2, a functional change of ``csr_block`` only. Release
-1.1 has no ALARM_MASK (0x002C is unmapped and gets SLVERR), its ID reads 0x434A_0001,
-and its lane alarms are not masked. The interface document lists the differences at the
-ports.
+This document describes release 1.2, a functional change of ``csr_block`` and
+``deskew_tie``. Release 1.1 has no ALARM_MASK (0x002C is unmapped and gets SLVERR), its ID
+reads 0x434A_0001, and its lane alarms are not masked. In release 1.2 each word carries
+the FREQ_SHIFT of its fraction update to its prediction.
+
+Release 1.1 reads the live FREQ_SHIFT at the fraction update and again one core cycle
+later at the prediction. A TIE_CFG write that changes FREQ_SHIFT while a lane streams can
+therefore give one word the old value for frac' and the new one for pred, and the lane's
+later TIE samples stay off by one LSB or more (up to about one UI when FREQ_SHIFT is
+lowered) until its next origin restart. The interface document lists the differences at
+the ports.

@@ -312,6 +312,7 @@ module deskew_tie (
   logic [7:0]       s3_code_step [LANES];
   logic [20:0]      s3_sum [LANES];          // frac + advance
   logic [7:0]       s3_correction [LANES];
+  logic [3:0]       s3_freq_shift;           // the shift of the fraction update
   logic             s3_cm_form;
   logic [LANES-1:0] s3_cm_members;
 
@@ -353,6 +354,7 @@ module deskew_tie (
     s3_restart <= s2_restart;
     s3_origin <= s2_origin;
     s3_cm_members <= s2_cm_members;
+    s3_freq_shift <= freq_shift;
     for (int lane = 0; lane < LANES; lane++) begin
       s3_code_step[lane] <= s2_code_step[lane];
       s3_sum[lane] <= fraction_sum[lane];
@@ -371,10 +373,11 @@ module deskew_tie (
 
   logic [7:0] predicted [LANES];
 
-  // Only the low 8 bits of sum >>> s reach the modulo-256 delta.
+  // Only the low 8 bits of sum >>> s reach the modulo-256 delta. The shift is the one that
+  // formed the word's fraction a cycle earlier, so a TIE_CFG write cannot split a word.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      predicted[lane] = 8'($signed(s3_sum[lane]) >>> freq_shift);
+      predicted[lane] = 8'($signed(s3_sum[lane]) >>> s3_freq_shift);
     end
   end
 

@@ -14,6 +14,7 @@ package cjm_tb_pkg;
   localparam logic [15:0] ADDR_LANE_STATUS = 16'h0020;
   localparam logic [15:0] ADDR_CM_THRESH   = 16'h0024;
   localparam logic [15:0] ADDR_SNAP_COUNT  = 16'h0028;
+  localparam logic [15:0] ADDR_ALARM_MASK  = 16'h002C;
   localparam logic [15:0] ADDR_CAP_CTRL    = 16'h0030;
   localparam logic [15:0] ADDR_CAP_STATUS  = 16'h0034;
   localparam logic [15:0] ADDR_FFT_CTRL    = 16'h0040;
@@ -28,7 +29,7 @@ package cjm_tb_pkg;
   localparam logic [15:0] ADDR_CAPTURE     = 16'hA000;
   localparam logic [15:0] ADDR_SPECTRUM    = 16'hE000;
 
-  localparam logic [31:0] ID_VALUE = 32'h434A_0001;
+  localparam logic [31:0] ID_VALUE = 32'h434A_0002;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
