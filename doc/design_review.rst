@@ -206,10 +206,9 @@ changed this table.
        in the same cycle as a fault pulse, a clear and a mask write in succession (they
        cannot meet in one cycle), and a reset of either clock domain alone.
      - The WSTRB rule of every register holds at 0x002C (partial strobe: SLVERR, no
-       change). ``eco/patch.py`` checks the list against both netlists (simulation and
-       z3) and stops on a missing or an unchanged register, and the ECO's sign-off runs
-       equivalence against the patched netlist. The core reset is the first branch of the
-       mask register. The interface document tells software to mask RESET and DISC for a
+       change). Release 1.2 is laid out from its own RTL, so no hand-written list remains,
+       and sign-off's equivalence compares the release's netlists with that RTL. The core
+       reset is the first branch of the mask register. The interface document tells software to mask RESET and DISC for a
        planned reset and to clear FAULT before unmasking.
-     - test=alarmmask, test=axi; ``make eco-selftest``; sign-off equiv of the ECO
-     - test=alarmmask and test=axi pass on the patched RTL; eco-selftest fails on both bad lists
+     - test=alarmmask, test=axi; sign-off equiv
+     - test=alarmmask and test=axi pass on the RTL

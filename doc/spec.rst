@@ -1026,10 +1026,12 @@ outline.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from commit a975d31. The last two changes widened the scan ports to 21
-pairs and declared two carry-save register arrays packed, so that synthesis keeps their
-bit names (runs/rtl_check_names.rst). Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit a975d31. The last two changes before the freeze widened the
+scan ports to 21 pairs and declared two carry-save register arrays packed, so that
+synthesis keeps their bit names (runs/rtl_check_names.rst). Later RTL changes need a reason
+from a report, a review or a failing test. Release 1.2 (commit 0beb3c1) is the only change
+since: ALARM_MASK and the new ID, and the FREQ_SHIFT register of ``deskew_tie`` that a
+failing test asks for (test=tieshift). It adds about ten flops, so the outline below stands.
 The synthesis of the frozen RTL has 9,001 um2 of standard cells and 9,129 um2 of macros
 (``build/flow/reports/floorplan.txt``). At 53 % utilization in a 2:1 rectangle, on the
 row and track grid, the outline is:
@@ -1227,103 +1229,36 @@ The stitched design has 10,689 scan flops: 7,212 in clk_core, 847 in each rclk d
 (runs/layout_first_pass.rst).
 
 
-Release 1.2 ECO
-===============
+Release 1.2 layout
+==================
 
-Release 1.2 is built as a functional ECO on the signed-off database of release 1.1, whose RTL
-and flow stay as they are, so that ``make`` still rebuilds that database. The RTL change is
-``eco/rtl.patch`` and the testbench change ``eco/tb.patch``. Both are applied to a copy under
-``build/eco/src``, and the patched copy is synthesized with the settings of release 1.1. That
-netlist is the equivalence reference of the ECO's sign-off configuration
-(``signoff/cotopaxi_jm_eco.toml``).
+Release 1.2 is laid out anew from its own RTL by the same flow as release 1.1. It changes
+``csr_block`` (ALARM_MASK and the ID) and ``deskew_tie`` (one FREQ_SHIFT a word), adds about
+ten flops, and keeps the outline, floorplan, pins and limits of release 1.1. Release 1.1 is
+rebuilt by ``make`` at its own commit.
 
-Changed logic
--------------
+Release 1.2 was first built as a functional ECO on release 1.1's routed database. Those
+scripts, patches and the ECO's sign-off configuration stay in ``eco/`` and run only at the
+commit that the README names. They are not part of the build or of CI, for two reasons:
 
-``eco/patch.py`` compares the released and the patched netlists register by register. Each
-net is simulated on 1,024 vectors, in half of which every bus carries a small integer or its
-complement, so that address decodes such as 0x002C are reached. The list of changed registers
-in ``eco/registers.txt`` must name exactly the registers whose next state differs. A listed
-register that simulation does not tell apart is proved different by z3, and an unlisted one
-that differs stops the stage. The list holds the four ALARM_MASK flops and the write select
-``cmd_sel[10]``, which are new, and ``alarm[3:0]``, ``cmd_rdata[3:0]`` and ``cmd_bad``.
+- The held-wire route that they use to route only the touched nets does not keep the
+  corner-to-corner spacing rules of M2 and M3 (runs/eco_release12.rst), and its fallback is
+  a detailed route of the whole block on every ECO stage.
+- Release 1.1's routed database must exist first, so that ``make signoff`` would build two
+  layouts.
 
-The fan-in cone of each listed register is copied from the patched netlist into the routed
-database. A net of the cone is taken from the database instead wherever the released netlist
-has a net that z3 proves equal and whose driver is still in the database. Buffers are not
-copied, since the timing repair after the change buffers where it has to. The released cones
-of the rewired registers lose every gate that then drives nothing.
-
-Read path
----------
-
-Release 1.1's worst setup path runs from ``cmd_unit[0]`` through the EXEC and WAIT response
-mux to ``resp_rdata[18]`` (+0.4 ps at SS). ALARM_MASK is read through the register read mux of
-the DECODE stage, which loads ``cmd_rdata``, so the response mux keeps its inputs and depth and
-``resp_rdata`` is not in the list of changed registers. The read mux gains one input in bits
-3 to 0. The change stage reports the worst paths into ``cmd_rdata``, ``resp_rdata`` and
-``alarm`` before and after the change.
-
-Placement, scan and routing
----------------------------
-
-- Fill is removed, each new cell is placed at the centre of the cells that it connects to, and
-  only new cells move in legalization. Fill is placed again at the end.
-- The new flops are scan flops on the clock leaf net of ``alarm[0]``. They join a clk_core
-  chain after a flop on that same leaf net, and the chain list is written again with them.
-- Every net of a new or moved cell and every net that gained or lost a pin loses its wires,
-  and only those nets are routed again. The timing sessions of release 1.1 follow: functional
-  repair at both corners, shift-mode hold one corner a session, and a functional check after it.
-- Each route of the ECO is a held-wire route (``eco/held_route.tcl``). The detailed router has
-  no mode that routes some nets and leaves the rest alone: on the routed block it walks every
-  region in each pass, and may move wires that the change never touched. The nets to route
-  are therefore routed in a scratch session that is read from DEF. In that session, every
-  other routed net is a special net whose routed shapes are fixed metal, and only cells and
-  held shapes within 5 um of the routed nets' guides are kept. Their routing is then built
-  back into the database with odb's wire encoder. A routed shape that does not lie at least
-  2 um inside the region whose metal the scratch session held stops the stage.
-- A violation that the router cannot mend against held metal names its nets. Those nets,
-  held or routed, lose their wires and are routed again in a further round. From the third
-  round on, the nets with metal within 0.5 um of a violation go with them. Four rounds are
-  run at most, and what they leave is mended by the router on the whole block.
-- The router reports held metal only as an obstacle to the nets it routes. It does not
-  report a held wire that crosses the pin of a new cell. Nets with metal within 36 nm of
-  an M1 or M2 shape of a new, resized or moved cell are therefore routed in the first
-  round too.
-- Open: the router does not report corner-to-corner spacing between its wires and held
-  metal either. On the second run, sign-off's routing and DRC checks found about 200 such
-  violations, each involving a routed net (runs/eco_release12.rst). The held-wire route
-  needs a checking step before it can hand over a clean database.
-
-Targets of the ECO
-------------------
-
-The ECO's configuration keeps ports, pins, pin order, outline, clock tree and placement of
-release 1.1 (its [frozen] table), with the new flops and the removed gates excepted by name.
-The check leaves fill out. The figures that measure the change are goals in that file:
-
-- Cells added, at most 400. The cones of the 14 listed registers are 303 cells with the five
-  flops, and the timing repair after them added 8 buffers on the second run
-  (runs/eco_release12.rst), 311 in all. The bound leaves room for a repair about ten times
-  as large.
-- Cells removed, at most 250. The gates of the released cones that drive nothing once the
-  registers are rewired: 215 on both runs.
-- Cells resized, at most 40. Only timing repair resizes a released cell: 14 on the second
-  run.
-- Cells moved, at most 20. Only new and resized cells move in legalization: one resized
-  cell moved on the second run.
-- Nets rerouted, at most 1,600. The nets of new and moved cells, the nets that gained or
-  lost a pin, the nets that the held-wire route's further rounds route again, and the nets
-  with metal at the changed cells: 1,098 on the second run, before the last of these was
-  added (176 nets more on the change stage of the third run).
+The ECO's [frozen] exception ``u_csr/_*_`` in ``eco/cotopaxi_jm_eco.toml`` excepts every
+unnamed gate of the control block, not only the gates that the change removes. A new layout
+has no [frozen] table, so the exception is not used, but a return to the ECO would need the
+removed gates listed by name from the change stage's patch report.
 
 Verification plan
 =================
 
 The self-checking top-level testbench is written from this document and the interface
 document, independently of the RTL, and checks against the bit-accurate reference model
-in ``model/`` through the FFT vectors that the model writes. The eleven runs of release
-1.1 take about 25 seconds together on the RTL, and release 1.2 adds test=alarmmask.
+in ``model/`` through the FFT vectors that the model writes. Release 1.2 has twelve runs,
+which take about 15 seconds together on the RTL on an idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -1338,7 +1273,12 @@ in ``model/`` through the FFT vectors that the model writes. The eleven runs of 
      - All lanes at the fastest rate (+300 ppm), no word lost, same-bin bursts.
    * - test=ppm
      - Lanes at +300 and -300 ppm with anti-phase 0.5 % down-spread. Common-mode samples
-       against the model, no alarm.
+       against the model, no alarm. Then, after a new power-up, lane 0 alone at the
+       fastest rate with a random frequency word and a random-walk code, and eight
+       TIE_CFG writes of FREQ_SHIFT under traffic (four raises, four lowers), each between
+       two origin restarts. The 1,024 captured samples must match the model with
+       FREQ_SHIFT changed at one word for both its uses, at some word from 16 ns before
+       the write to the first word after BVALID.
    * - test=gaps
      - Valid gaps of 1, 3, 15 and 20 words at 0.5 % offset.
    * - test=rdclr

@@ -196,6 +196,8 @@ module cotopaxi_jm_tb;
   int  lane_vote_b [4];
   int  lane_label [4];
   int  lane_idle [4];
+  bit  lane_random_freq [4];                // freq word random over 16 bits, code a random walk
+  int  lane_walk [4];
   int  lane_epoch [4];
   real lane_tag_time [4][64];
 
@@ -245,6 +247,11 @@ module cotopaxi_jm_tb;
     sine = 0.0;
     if (lane_sine_amp[n] != 0.0) sine = lane_sine_amp[n] * $sin(6.283185307 * $realtime / lane_sine_period[n] + n);
     code = int'(lane_phase[n] >>> freq_shift) + lane_offset[n] + $rtoi($floor(sine));
+    if (lane_random_freq[n]) begin
+      freq_now = sign_extend($urandom, 16);
+      lane_walk[n] += $urandom_range(0, 8) - 4;
+      code = lane_walk[n];
+    end
     if (!lane_traffic[n] || lane_quiet[n] > 0) begin
       if (lane_quiet[n] > 0) begin
         lane_quiet[n]--;
@@ -312,6 +319,8 @@ module cotopaxi_jm_tb;
       lane_vote_mode[n] = 0;
       lane_vote_a[n] = 0;
       lane_vote_b[n] = 0;
+      lane_random_freq[n] = 1'b0;
+      lane_walk[n] = 0;
     end
   endtask
 
@@ -3512,6 +3521,177 @@ module cotopaxi_jm_tb;
     mask_write_core_reset(3, 1'b1);
   endtask
 
+  // TEST: FREQ_SHIFT WRITES UNDER TRAFFIC
+  // Lane 0 runs at the fastest lane rate with a random freq word, so a word that takes two
+  // FREQ_SHIFT values leaves a wrong fraction or prediction behind. Each write sits alone
+  // between two origin restarts. Words come in about four core cycles of five, and a write
+  // that lands in an empty cycle splits no word, so raises and lowers are each written four
+  // times.
+  localparam int SHIFT_STEPS = 8;
+  localparam int SHIFT_VALUES [SHIFT_STEPS + 1] = '{1, 12, 3, 14, 2, 15, 0, 9, 1};
+  localparam int SHIFT_GAIN = 5;
+  localparam real SHIFT_LEAD = 16.0;        // ns, longest path from the lane pins to a sample
+
+  logic [31:0] shift_capture [1024];
+  int  shift_start_word;
+  int  shift_first [SHIFT_STEPS];           // segment of each write, from an origin restart
+  int  shift_last [SHIFT_STEPS];
+  int  shift_cut_first [SHIFT_STEPS];       // words that may be the first with the new value
+  int  shift_cut_last [SHIFT_STEPS];
+
+  // Reference of one segment in which word 'cut' and every later word take the new value
+  // for both the fraction and the prediction
+  task automatic shift_segment(input int step, input int cut, output int compared, output int wrong, output int first_wrong);
+    int from;
+    int to;
+    tie_reset_state(0);
+    freq_shift = SHIFT_VALUES[step];
+    tie_reference(0, shift_first[step], cut - 1);
+    freq_shift = SHIFT_VALUES[step + 1];
+    tie_reference(0, cut, shift_last[step]);
+    from = (shift_first[step] > shift_start_word) ? shift_first[step] : shift_start_word;
+    to = (shift_last[step] < shift_start_word + 1023) ? shift_last[step] : shift_start_word + 1023;
+    compared = 0;
+    wrong = 0;
+    first_wrong = -1;
+    for (int k = from; k <= to; k++) begin
+      compared++;
+      if (!sample_valid[0][k] || shift_capture[k - shift_start_word] !== 32'(sample_tie[0][k])) begin
+        if (first_wrong < 0) first_wrong = k;
+        wrong++;
+      end
+    end
+  endtask
+
+  task automatic test_tieshift();
+    real arm_start;
+    real arm_end;
+    real write_start;
+    int  tags;
+    bit  same;
+    int  found;
+    int  fits;
+    int  compared;
+    int  wrong;
+    int  first_wrong;
+    int  best_cut;
+    int  best_wrong;
+    string label;
+
+    lanes_plain(0);
+    lane_period[0] = 1.140;
+    lane_random_freq[0] = 1'b1;
+    lane_vote_mode[0] = 2;
+    lane_vote_a[0] = 40;
+    program_tie(SHIFT_VALUES[0], SHIFT_GAIN);
+    write_reg(ADDR_LANE_EN, 32'h1);
+    mark_first();
+    lane_traffic[0] = 1'b1;
+    wait_words(40);
+    write_reg(ADDR_FAULT, 32'h1FFFF);
+
+    // Capture from the next sample, DECIM 0
+    arm_start = $realtime;
+    write_reg(ADDR_CAP_CTRL, 32'h1);
+    arm_end = $realtime;
+
+    // One write in each segment
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (step > 0) strobe_all();
+      wait_words(32);
+      write_start = $realtime;
+      program_tie(SHIFT_VALUES[step + 1], SHIFT_GAIN);
+      shift_cut_last[step] = word_count[0];
+      shift_cut_first[step] = word_count[0];
+      for (int k = word_count[0] - 1; k >= phase_first[0] && word_time[0][k] >= write_start - SHIFT_LEAD; k--) shift_cut_first[step] = k;
+      if (step < SHIFT_STEPS - 1) wait_words(80);
+    end
+    wait_capture_done(4'h1);
+    check_fault(0, 32'h1FFFF, "tieshift");
+    drain();
+
+    // Segments between tagged words
+    tags = 0;
+    shift_first[0] = phase_first[0];
+    for (int k = phase_first[0]; k < word_count[0]; k++) begin
+      if (word_tag[0][k]) begin
+        tags++;
+        if (tags < SHIFT_STEPS) begin
+          shift_last[tags - 1] = k - 1;
+          shift_first[tags] = k;
+        end
+      end
+    end
+    shift_last[SHIFT_STEPS - 1] = word_count[0] - 1;
+    if (tags != SHIFT_STEPS - 1) begin
+      fail($sformatf("bench: %0d tagged words on lane 0, expected %0d", tags, SHIFT_STEPS - 1));
+      return;
+    end
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (shift_cut_first[step] <= shift_first[step] || shift_cut_last[step] > shift_last[step]) begin
+        fail($sformatf("bench: write %0d window, words %0d to %0d, leaves its segment", step, shift_cut_first[step], shift_cut_last[step]));
+        return;
+      end
+    end
+
+    for (int s = 0; s < 1024; s++) read_reg(ADDR_CAPTURE + 16'(4 * s), shift_capture[s]);
+
+    // First captured word, before any write
+    tie_reset_state(0);
+    freq_shift = SHIFT_VALUES[0];
+    tie_reference(0, shift_first[0], shift_cut_first[0] - 1);
+    fits = 0;
+    shift_start_word = -1;
+    for (int k = phase_first[0]; k + 8 < shift_cut_first[0]; k++) begin
+      same = 1;
+      for (int s = 0; s < 8; s++) begin
+        if (shift_capture[s] !== 32'(sample_tie[0][k + s])) same = 0;
+      end
+      if (same && word_time[0][k] > arm_start - 40.0 && word_time[0][k] < arm_end + 5.0) begin
+        shift_start_word = k;
+        fits++;
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("tieshift: capture samples 0 to 7 match %0d runs of words sent around the ARM", fits));
+      return;
+    end
+    if (shift_start_word + 1023 < shift_cut_last[SHIFT_STEPS - 1] + 64) begin
+      fail("bench: the capture ends too soon after the last write");
+      return;
+    end
+
+    // Every cut word in each window, both uses of FREQ_SHIFT together
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      label = $sformatf("FREQ_SHIFT %0d to %0d (%s)", SHIFT_VALUES[step], SHIFT_VALUES[step + 1],
+                        (SHIFT_VALUES[step + 1] > SHIFT_VALUES[step]) ? "raise" : "lower");
+      fits = 0;
+      found = -1;
+      best_cut = shift_cut_first[step];
+      best_wrong = 1 << 30;
+      for (int cut = shift_cut_first[step]; cut <= shift_cut_last[step]; cut++) begin
+        shift_segment(step, cut, compared, wrong, first_wrong);
+        if (wrong == 0) begin
+          if (found < 0) found = cut;
+          fits++;
+        end else if (wrong < best_wrong) begin
+          best_cut = cut;
+          best_wrong = wrong;
+        end
+      end
+      checks += compared;
+      if (fits == 0) begin
+        shift_segment(step, best_cut, compared, wrong, first_wrong);
+        fail($sformatf("tieshift: %s, no cut at words %0d to %0d gives the capture; from word %0d on, %0d of %0d samples differ, first sample %0d = %0d, expected %0d",
+                       label, shift_cut_first[step], shift_cut_last[step], best_cut, wrong, compared, first_wrong - shift_start_word,
+                       int'(shift_capture[first_wrong - shift_start_word]), sample_tie[0][first_wrong]));
+      end else begin
+        $display("tieshift: %s from word %0d, %0d of %0d words into its window, cuts that fit: %0d", label, found,
+                 found - shift_cut_first[step], shift_cut_last[step] - shift_cut_first[step] + 1, fits);
+      end
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(150000.0);
@@ -3567,6 +3747,10 @@ module cotopaxi_jm_tb;
     if (test_name == "ppm") begin
       test_known = 1;
       test_ppm();
+      traffic(0);
+      #(200.0);
+      power_up();
+      test_tieshift();
       finish_run();
     end
   end
