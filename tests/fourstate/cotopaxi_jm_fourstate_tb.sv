@@ -9,7 +9,7 @@ module cotopaxi_jm_fourstate_tb;
   localparam int  HANDSHAKE_LIMIT = 200;    // clk_cfg cycles for one AXI channel
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_LANE_EN = 16'h0004;
-  localparam logic [31:0] ID_VALUE = 32'h434A_0001;
+  localparam logic [31:0] ID_VALUE = 32'h434A_0002;
   localparam logic [31:0] LANE_EN_VALUE = 32'h0000_000A;
 
   // PORTS
