@@ -1031,7 +1031,7 @@ scan ports to 21 pairs and declared two carry-save register arrays packed, so th
 synthesis keeps their bit names (runs/rtl_check_names.rst). Later RTL changes need a reason
 from a report, a review or a failing test. Release 1.2 (commit 0beb3c1) is the only change
 since: ALARM_MASK and the new ID, and the FREQ_SHIFT register of ``deskew_tie`` that a
-failing test asks for (test=tieshift). It adds about ten flops, so the outline below stands.
+failing test asks for (test=ppm). It adds about ten flops, so the outline below stands.
 The synthesis of the frozen RTL has 9,001 um2 of standard cells and 9,129 um2 of macros
 (``build/flow/reports/floorplan.txt``). At 53 % utilization in a 2:1 rectangle, on the
 row and track grid, the outline is:
