@@ -149,32 +149,43 @@ global_route -end_incremental -congestion_report_file $reports/${tag}_congestion
 global_connect
 
 # DETAILED ROUTE
-# On the first layout the router stopped with DRT-1231 on u_deskew/s3_code_step[0][3]/D in
-# its second pass, with no new or moved cell within 3 um of that flop, and again after the
-# nets of every cell within 2 um of a changed one had lost their wires. Should it stop so,
-# every signal and clock net loses its wires and the whole block is routed again from new
-# global routes, as the routing stage does.
+# The router can stop with DRT-1231 (a pin without an access point) on a cell far from any
+# new or moved one: on the first layout on u_deskew/s3_code_step[0][3]/D, on release 1.2's
+# layout on u_lane3/buffer_word[4][35]/D, 20 um from the nearest new cell, both in the second
+# pass. Should it stop so, the nets of each cell that it names lose their wires too and the
+# route runs again, up to three more times. Removing every wire and routing the whole block
+# from new incremental global routes instead left 166 spacing violations on release 1.2's
+# layout that the routing stage, with its own global routes, does not leave.
 set_thread_count $threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  if {![regexp {DRT-1231} "$route_log\n$message"] || $attempt >= 2} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$route_log\n$message"]
+  if {![llength $pins] || $attempt >= 4} {
     error "the $mode ECO's detailed route stopped: $message"
   }
-  set stripped 0
   global_route -start_incremental
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
+  set stripped [dict create]
+  foreach {match pin} $pins {
+    # The router prints the pin with escaped brackets, as odb names it, and a slash before
+    # the pin's own name.
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, and no cell $inst_name is in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set stripped [$net getName] 1
     }
   }
   global_route -end_incremental
-  puts "DRT-1231: the wires of all $stripped routed nets are removed and the block is routed again"
+  puts "DRT-1231 on [lmap {match pin} $pins {set pin}]: the wires of [dict size $stripped] nets at those cells are removed and the route runs again"
 }
 set violations [detailed_route_num_drvs]
 write_db $flow_build/$output.odb
