@@ -73,6 +73,64 @@ if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$cap_before} {
   exit
 }
 
+# SLEW BY THRESHOLD VOLTAGE, WITH NO NEW ROUTING
+# Routed wires run longer than their global routes, so a few nets pass the 320 ps slew limit
+# by a few ps. Where setup and hold pass, the driver of each such net first takes the SLVT
+# cell of its function and size. The flavors share footprint and pins, so every wire stays
+# as it is and the parasitics do not change. The database is kept only if every check then
+# passes; otherwise the drivers are restored and the repair below runs.
+proc limit_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc slvt_swap {} {
+  set swaps {}
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { return {} }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+      set fast [[ord::get_db] findMaster ${stem}SL]
+      if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} continue
+      dict set swaps [$inst getName] [$master getName]
+      $inst swapMaster $fast
+    }
+  }
+  return $swaps
+}
+if {$mode eq "func" && $setup_before >= 0 && $hold_before >= 0} {
+  set swaps [slvt_swap]
+  set setup_swap [worst_setup]
+  set hold_swap [worst_hold]
+  set slew_swap [sta::max_slew_violation_count]
+  set cap_swap [sta::max_capacitance_violation_count]
+  puts [format "$mode ECO: [dict size $swaps] drivers to SLVT: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup_swap $hold_swap $slew_swap $cap_swap]
+  if {[dict size $swaps] && $setup_swap >= 0 && $hold_swap >= 0 && !$slew_swap && !$cap_swap} {
+    dict for {name master} $swaps {
+      puts "  $name: $master to [[[$block findInst $name] getMaster] getName]"
+    }
+    write_db $flow_build/$output.odb
+    file copy -force $flow_build/$input.spef $flow_build/$output.spef
+    report_stage $reports $tag
+    puts [format "after the $mode ECO at $flow_corners: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+      $setup_swap $hold_swap $slew_swap $cap_swap]
+    exit
+  }
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
 # Cells as they stand before the repair: master, place and status.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -153,9 +211,11 @@ global_connect
 # new or moved one: on the first layout on u_deskew/s3_code_step[0][3]/D, on release 1.2's
 # layout on u_lane3/buffer_word[4][35]/D, 20 um from the nearest new cell, both in the second
 # pass. Should it stop so, the nets of each cell that it names lose their wires too and the
-# route runs again, up to three more times. Removing every wire and routing the whole block
-# from new incremental global routes instead left 166 spacing violations on release 1.2's
-# layout that the routing stage, with its own global routes, does not leave.
+# route runs again, up to three more times. On release 1.2's layout that retry routed the
+# whole block again, as an earlier fallback that removed every wire had done, and both ended
+# at 166 violations, most of them metal spacing on M1 and M2 between clock nets and VSS that
+# the first route had already reported in its first pass. No retry has yet mended a route
+# that stopped so; the threshold-voltage swap above keeps the slew repair off the router.
 set_thread_count $threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
