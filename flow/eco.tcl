@@ -67,6 +67,96 @@ set cap_before [sta::max_capacitance_violation_count]
 puts [format "before the $mode ECO at $flow_corners: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_before $hold_before $slew_before $cap_before]
 
+# CLOCK TARGETS BY THRESHOLD VOLTAGE, WITH NO NEW ROUTING
+# The specification bounds each domain's insertion at SS to 350 ps and its skew to 80 ps,
+# which scripts/clock_report.tcl checks without the constraints' OCV derate. The last
+# functional session reads clk_core's rising-edge arrivals at SS in the same way and gives
+# each clock buffer that drives registers arriving within 5 ps of either bound the SLVT cell
+# of its size. The flavors share footprint and pins, so no wire changes. The swap is kept
+# only if setup and hold then pass at both corners.
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    utl::redirectStringBegin
+    report_arrival -scene slow $pin
+    set text [utl::redirectStringEnd]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} [string trim $line] -> name early late]} {
+        if {$name eq "clk_core" && [string is double -strict $late]} { lappend arrivals [list $pin $late] }
+      }
+    }
+  }
+  return $arrivals
+}
+proc underated {script} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set result [uplevel 1 $script]
+  # The global derates of the constraints are set again as the SDC states them.
+  set channel [open $::sdc_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_timing_derate -(cell|net)_delay -(early|late) [0-9.]+$} [string trim $line]]} { eval $line }
+  }
+  close $channel
+  return $result
+}
+set clock_swaps {}
+if {$mode eq "func" && [info exists ::env(ECO_AFTER_SHIFT)] && $::env(ECO_AFTER_SHIFT) eq "1" && "slow" in $flow_corners} {
+  set arrivals [underated clock_arrivals]
+  if {![llength $arrivals]} { error "no clk_core arrival read at SS" }
+  set values [lmap row $arrivals {lindex $row 1}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set bound [expr {min(350.0, $low + 80.0) - 5.0}]
+  puts [format "clk_core at SS without derate: %.1f to %.1f ps, skew %.1f ps; leaves over %.1f ps take SLVT" \
+    $low $high [expr {$high - $low}] $bound]
+  foreach row $arrivals {
+    lassign $row pin late
+    if {$late <= $bound} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[dict exists $clock_swaps [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+    set fast [[ord::get_db] findMaster ${stem}SL]
+    if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth]} continue
+    dict set clock_swaps [$inst getName] [$master getName]
+    $inst swapMaster $fast
+  }
+  if {[dict size $clock_swaps]} {
+    set values [lmap row [underated clock_arrivals] {lindex $row 1}]
+    set low_after [tcl::mathfunc::min {*}$values]
+    set high_after [tcl::mathfunc::max {*}$values]
+    set setup_clock [worst_setup]
+    set hold_clock [worst_hold]
+    puts [format "$mode ECO: [dict size $clock_swaps] clock buffers to SLVT: clk_core %.1f to %.1f ps, skew %.1f ps; setup %.1f ps, hold %.1f ps" \
+      $low_after $high_after [expr {$high_after - $low_after}] $setup_clock $hold_clock]
+    if {$setup_clock >= 0 && $hold_clock >= 0 && $high_after - $low_after <= 80.0 && $high_after <= 350.0} {
+      dict for {name master} $clock_swaps {
+        puts "  $name: $master to [[[$block findInst $name] getMaster] getName]"
+      }
+      set setup_before $setup_clock
+      set hold_before $hold_clock
+    } else {
+      dict for {name master} $clock_swaps {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      }
+      set clock_swaps {}
+      puts "$mode ECO: the clock buffer swap is undone"
+    }
+  }
+}
+if {[dict size $clock_swaps] && $setup_before >= 0 && $hold_before >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+  write_db $flow_build/$output.odb
+  if {$input ne $output} { file copy -force $flow_build/$input.spef $flow_build/$output.spef }
+  report_stage $reports $tag
+  puts [format "after the $mode ECO at $flow_corners: setup %.1f ps, hold %.1f ps, 0 slew and 0 capacitance violations" \
+    $setup_before $hold_before]
+  exit
+}
+
 if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before && !$cap_before} {
   puts "no failing endpoint: the routed database is kept as it is"
   pass_through
