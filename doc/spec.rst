@@ -982,9 +982,9 @@ figures are estimates, because the macros have typical-only models that state li
      - 131.4
      - 43.4
 
-That is 188 mA at 0.7 V, 81 % of it in the SRAMs. On the signed-off layout
-(runs/signoff_final.rst) the same run gives 131.6 mW: SRAM macros 105.9, registers 11.4,
-clock network 9.2 and other standard cells 5.1 mW.
+That is 188 mA at 0.7 V, 81 % of it in the SRAMs. On release 1.2's signed-off
+layout (runs/release12_layout.rst) the same run gives 131.9 mW: SRAM macros 105.9,
+registers 11.4, clock network 9.5 and other standard cells 5.1 mW.
 
 
 Sizes and margins
@@ -1234,7 +1234,9 @@ Release 1.2 layout
 
 Release 1.2 is laid out anew from its own RTL by the same flow as release 1.1. It changes
 ``csr_block`` (ALARM_MASK and the ID) and ``deskew_tie`` (one FREQ_SHIFT a word), adds about
-ten flops, and keeps the outline, floorplan, pins and limits of release 1.1. Release 1.1 is
+ten flops, and keeps the outline, floorplan, pin edges and layers, and limits of release
+1.1. The pin placer places each pin again within its edge group, so pin positions differ
+from release 1.1's (doc/integration.rst, Pin table). Release 1.1 is
 rebuilt by ``make`` at its own commit.
 
 Release 1.2 was first built as a functional ECO on release 1.1's routed database. Those
@@ -1246,6 +1248,12 @@ commit that the README names. They are not part of the build or of CI, for two r
   a detailed route of the whole block on every ECO stage.
 - Release 1.1's routed database must exist first, so that ``make signoff`` would build two
   layouts.
+
+On the routed database the flow's ECO sessions repair what extraction shows. Where only
+slew fails, the drivers of the failing nets first take the SLVT cell of their size, and
+where clk_core's insertion or skew at SS comes within 5 ps of its bound, so do the leaf
+clock buffers of the latest registers; neither changes a wire. Release 1.2's layout needed
+both: three drivers and six leaf buffers (runs/release12_layout.rst).
 
 The ECO's [frozen] exception ``u_csr/_*_`` in ``eco/cotopaxi_jm_eco.toml`` excepts every
 unnamed gate of the control block, not only the gates that the change removes. A new layout

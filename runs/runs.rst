@@ -172,3 +172,12 @@ parasitics with ideal clocks.
      - 
      - 2,291 after the ECO route's first pass
      - 303 cells added, 215 removed, 732 nets rerouted
+   * - `release12_layout <release12_layout.rst>`_
+     - 0beb3c1
+     - clean ``make signoff`` of 3a04ad0, resumed at 3391d77: routed, ECOs by threshold-voltage swap, fill, GDS, views, full sign-off (SIGNOFF PASS) and own checks
+     - +19.1
+     - 0
+     - +8.1 (shift FF), +10.8 (func FF)
+     - 0
+     - 0 (router)
+     - 78,641 cells, 59.0% utilization

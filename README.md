@@ -15,36 +15,37 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 ## Targets and measured results
 
 The sign-off command is `signoff` (installed on the build machine); only its
-`SIGNOFF PASS` counts as signed off. Release 1.1 is **signed off**; release 1.2, a
-functional ECO on it, is not yet (see Releases). Release 1.1's layout, built by
-`make signoff` from a clean checkout of commit f09a3c6 with an empty `build/`
-(runs/signoff_final.rst) ends `SIGNOFF PASS cotopaxi_jm: 27 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record`, and every own check passes. Nothing
-stands in `signoff/pending`. Figures below come from that run unless another is named.
-Setup at SS passes with 0.4 ps of margin (see Closed and open).
+`SIGNOFF PASS` counts as signed off. Release 1.2 is **signed off**. Its layout was built by
+`make signoff` from a clean clone with an empty `build/` (commit 3a04ad0, resumed from the
+routed database at commit 3391d77 after changes to the ECO stages; runs/release12_layout.rst).
+The full sign-off run of that `make signoff` ends `SIGNOFF PASS cotopaxi_jm: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check
+passes. `signoff run --release` on the same build, with the record of commit 0e4070f, ends
+`SIGNOFF PASS cotopaxi_jm: 29 passed`. Nothing stands in `signoff/pending`. Figures below
+come from the full run unless another is named.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Testbench: every run passes on the RTL | 11 of 11 runs pass | full `signoff run` of `make signoff` |
+| Testbench: every run passes on the RTL | 12 of 12 runs pass | full `signoff run` of `make signoff` |
 | Transform under 3,000 core cycles (bench_fft_cycles <= 2,999) | 2,888 cycles | same |
 | Mutants: 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (96.7% and 90%) | same |
-| Coverage: 90% of lines and branches | 99.39% lines, 98.66% branches | same |
-| Bench on the synthesized and the final netlists | 22 of 22 | same |
+| Coverage: 90% of lines and branches | 99.40% lines, 98.68% branches | same |
+| Bench on the synthesized and the final netlists | 24 of 24 | same |
 | Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass | same |
-| Setup and hold, every mode, SS and FF, extracted | func setup +0.4 ps at SS, hold +7.4 ps at FF; shift hold +30.2 / +20.0 / +7.4 ps at SS / TT / FF; setup at TT and FF +197.6 and +283.8 ps | same |
-| Slew, capacitance and fanout | all met (worst slew 305 ps at SS against 320) | same |
-| Clock-pin slew 60 ps at TT | worst 42.8 ps | same |
-| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 476,402 um of signal wire, 786,234 vias; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
-| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,465 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
-| Static IR drop 3% per rail | VDD 1.47% (10.3 mV), VSS 1.43% (9.98 mV) | same |
-| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 59.4 ps; insertion 325.4 ps (clk_core) and 310.1 ps (clk_cfg) at SS, rclk at most 141.6 ps; lane input flops at most 141.6 ps | `make clock-report` on the extracted final database |
-| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 109.0 ps, spread up to 13.6 ps; read data up to 303.7 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
-| SLVT share at most 25% | 23.64% of 78,076 cells | `make vt-share` |
-| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 601 flops (10,689 scan flops); every chain shifts | `make scan-shift` on the final netlist |
+| Setup and hold, every mode, SS and FF, extracted | func setup +19.1 ps at SS, hold +10.8 ps at FF; shift hold +19.1 / +11.3 / +8.1 ps at SS / TT / FF; func setup at TT and FF +217.6 and +310.8 ps | same |
+| Slew, capacitance and fanout | all met (worst slew 289 ps at SS against 320) | same |
+| Clock-pin slew 60 ps at TT | worst 45.5 ps | same |
+| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 474,561 um of signal wire, 792,793 vias; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
+| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,858 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
+| Static IR drop 3% per rail | VDD 1.45% (10.2 mV), VSS 1.44% (10.1 mV) | same |
+| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 76.1 ps; insertion 341.8 ps (clk_core) and 329.8 ps (clk_cfg) at SS, rclk at most 145.3 ps; lane input flops at most 145.2 ps | `make clock-report` on the extracted final database |
+| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 114.1 ps, spread up to 20.0 ps; read data up to 312.0 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
+| SLVT share at most 25% | 23.79% of 78,641 cells | `make vt-share` |
+| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 602 flops (10,698 scan flops); every chain shifts | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
-| Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.86%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
-| Power (an estimate on typical-only SRAM models) | 131.6 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.2, combinational 5.1 | full `signoff run` |
-| About 50,000 placed instances (an estimate) | 78,076 placed cells and 20 macros | full `signoff run` |
+| Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.87%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
+| Power (an estimate on typical-only SRAM models) | 131.9 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.5, combinational 5.1 | full `signoff run` |
+| About 50,000 placed instances (an estimate) | 78,641 placed cells and 20 macros | full `signoff run` |
 
 ## Releases
 
@@ -55,37 +56,35 @@ database and the commit that recorded its sign-off.
 |---|---|---|---|
 | 1.0 | dc88565 (clean `make signoff` started on 5b44148) | fa28e32, runs/signoff_closure.rst | `signoff run --release`: SIGNOFF FAIL |
 | 1.1 | f09a3c6 | 636c888 and 306dc77, runs/signoff_final.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
-| 1.2 | not yet built by a clean `make signoff` | runs/eco_release12.rst (second run of the ECO stages, on a rebuilt release 1.1) | SIGNOFF FAIL: frozen, routing, drc, lvs |
+| 1.2 | 3a04ad0 to the routed database, 3391d77 from the functional ECO on | 0e4070f, runs/release12_layout.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
 
-### Release 1.2 (not signed off)
+### Release 1.2
 
-Release 1.2 adds ALARM_MASK (0x002C) and ID 0x434A_0002 (doc/interface.rst, Revisions) as a
-functional ECO on release 1.1's database. `make signoff` builds it after release 1.1, and
-`signoff/cotopaxi_jm_eco.toml` signs it off. Its bench passes on the patched RTL: 12 of 12
-runs, mutants 29 of 30 and 18 of 20, and coverage of 99.40% of lines and 98.68% of
-branches.
+Release 1.2 adds ALARM_MASK (0x002C) and ID 0x434A_0002, and corrects the FREQ_SHIFT fault
+of release 1.1 (doc/interface.rst, Revisions). In release 1.1, a TIE_CFG write that lands
+between a word's fraction update and its prediction makes that word use two values of
+FREQ_SHIFT, and every later TIE sample of the lane is off until the next origin restart.
+Release 1.2's `deskew_tie` carries the FREQ_SHIFT of each word's fraction update to its
+prediction. Of the eight FREQ_SHIFT writes of test=ppm, six fail on release 1.1's
+`deskew_tie`, and all pass on release 1.2.
 
-The second run of its stages (runs/eco_release12.rst) ran on a `make gds` rebuild of
-release 1.1, and `signoff run` of release 1.1's configuration passes on that rebuild (28
-passed). The ECO's database, shown in `runs/eco_change.png` with the ECO's cells
-highlighted, gave:
+Release 1.2 is a new layout of its own RTL, by the flow of release 1.1, with the outline,
+floorplan, pin edges and layers, and limits of release 1.1 (runs/release12_layout.rst). The
+pin positions within each edge group differ from release 1.1's (doc/integration.rst, Pin
+table). It was first built as a functional ECO on release 1.1's routed database. Those
+scripts, patches and their sign-off configuration stay in `eco/`, outside the build and CI, and run at commit b198400.
+The ECO was left for two reasons:
 
-- `SIGNOFF FAIL cotopaxi_jm_eco: 25 passed; failed: frozen, routing, drc, lvs`.
-- Passed: equivalence with the patched netlist, bench, mutants, coverage, rtl and gatesim.
-- Timing: setup +7.6 ps at SS and hold +8.4 ps at FF.
-- The failures have three causes:
-  - One resized cell moved in legalization and is not yet a listed exception.
-  - Two new cells lie under the wires of untouched nets, which is an LVS short.
-  - About 200 corner-to-corner spacing violations lie between the ECO's wires and held
-    wires.
+- Its held-wire route does not keep the corner-to-corner spacing of M2 and M3 against held
+  wires (runs/eco_release12.rst).
+- It needs release 1.1's routed database, so `make signoff` would build two layouts.
 
-The ECO routes only the nets that it touches, around the held wires of all the others (the
-held-wire route, doc/spec.rst, Release 1.2 ECO). The scratch router does not report
-violations against held metal by every rule. For the LVS shorts, the flow now also routes
-the nets at the changed cells; no sign-off has judged that yet. The corner spacing is open. The hand-off views, doc/integration.rst and
-doc/gray_bus_report.rst are still those of release 1.1.
+The ECO's configuration excepts `u_csr/_*_` from the frozen placement and clock-tree check,
+which frees every unnamed gate of the control block, not only the gates that the change
+removes. A new layout has no frozen check, so the exception is not used. A return to the
+ECO would need the removed gates listed by name from the change stage's patch report.
 
-### Release 1.1 (signed off)
+### Release 1.1 (signed off, with the FREQ_SHIFT fault)
 
 The layout of release 1.1 is the one of the clean `make signoff` of commit f09a3c6; the
 commits after it up to c91b9d2 change only `signoff/pending` (removed), records and documents.
@@ -93,7 +92,7 @@ commits after it up to c91b9d2 change only `signoff/pending` (removed), records 
 cotopaxi_jm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` in 29
 minutes, with the record check passing on the `runs/signoff.csv` that the full run wrote
 (runs/signoff_final.rst). Its hand-off views were built by `make views` from that database and
-read back (runs/views_read_back.rst).
+read back (runs/views_read_back.rst). Release 1.1 has the FREQ_SHIFT fault above.
 
 ### Release 1.0 (not signed off)
 
@@ -104,9 +103,11 @@ up to 47.5 ps at FF on scan inputs of chains behind clock gates. Release 1.1 clo
 
 ## RTL freeze
 
-The RTL is frozen at commit a975d31. Later RTL changes need a reason from a report, a
-review or a failing test. The outline that 53% starting utilization and a 2:1 aspect give
-for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
+The RTL was frozen at commit a975d31. Later RTL changes need a reason from a report, a
+review or a failing test. Release 1.2 (commit 0beb3c1) is the one change since: ALARM_MASK
+and the new ID, and the FREQ_SHIFT register in `deskew_tie` that the FREQ_SHIFT writes of
+test=ppm need. It adds about ten flops (9,004 um2 of synthesized cells against 9,001), so
+the outline that 53% starting utilization and a 2:1 aspect gave the frozen RTL stands:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -118,14 +119,7 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
 - `rtl/`: the RTL, one module per file, with SRAMs, clock gates and synchronizers behind
   the `cjm_*` wrappers. `models/` holds simulation models of the three SRAM macros and of the
   clock-gate cell.
-- `tb/`: the self-checking top-level testbench of release 1.1 (eleven runs, listed in
-  `design.json`).
-- `eco/`: the functional ECO of release 1.2 on release 1.1's database: the RTL and
-  testbench change as patches (`rtl.patch`, `tb.patch`), the changed-register list, the
-  cone copy (`patch.py`), the change stage (`change.tcl`), the held-wire route
-  (`held_route.tcl`, `held_route_session.tcl`, `held_route.py`), the timing sessions
-  (`repair.tcl`, release 1.1's `flow/eco.tcl` with the held-wire route as its router), its
-  make rules and the design file of the ECO's sign-off configuration.
+- `tb/`: the self-checking top-level testbench (twelve runs, listed in `design.json`).
 - `model/`: the bit-accurate reference model, its proofs and `gen_vectors.py`, which writes
   the FFT vectors in `tests/cases/`.
 - `constraints/`: the SDC of the `func` and `shift` modes.
@@ -133,9 +127,12 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
   swap, placement, scan stitching, clock trees, routing, the ECOs on the routed database,
   fill, GDS and hand-off views), run from `make`.
 - `scripts/`: the project's own checks of targets that `signoff` does not measure.
-- `signoff/`: the sign-off configurations of release 1.1 (`cotopaxi_jm.toml`) and of the
-  release 1.2 ECO (`cotopaxi_jm_eco.toml`), both including the specification's locked
-  limits, and a `pending` list whenever an item is open.
+- `signoff/`: the sign-off configuration (`cotopaxi_jm.toml`), which includes the
+  specification's locked limits, and a `pending` list whenever an item is open.
+- `eco/`: the functional ECO that first built release 1.2 on release 1.1's routed database
+  (patches, cone copy, change stage, held-wire route and its own sign-off configuration).
+  It is outside the build and CI, and runs only at commit b198400, where the Makefile
+  includes `eco/eco.mk` and `rtl/` is release 1.1 (see Release 1.2).
 - `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the design review
   table (`design_review.rst`) and integration notes (`integration.rst`).
 - `runs/`: the table of runs and a record of each run that decided something.
@@ -144,30 +141,24 @@ for the frozen RTL's synthesis (9,001 um2 of cells, 9,129 um2 of macros) is:
 
 Tools needed: the `signoff` command, Verilator 5, Icarus Verilog 12 or later, Yosys with
 `read_slang`, OpenROAD, OpenSTA, KLayout and OpenROAD-flow-scripts (`$FLOW_HOME`) with its
-asap7 platform, Python 3 with NumPy, GNU patch, z3 (the ECO's proofs of equal function), and
-Xvfb for the layout pictures.
+asap7 platform, Python 3 with NumPy, and Xvfb for the layout pictures.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs two branches side by
 side: the reference model's tests, the four-state reset check and `signoff run --only
-lock,design,bench,mutants,coverage` with both configurations (release 1.1, and the patched
-sources of release 1.2 that `make eco-sources` writes) in one, and in the other the flow through placement and
+lock,design,bench,mutants,coverage` in one, and in the other the flow through placement and
 scan stitching (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply) with the floorplan and scan check.
 `signoff run --early` on the stitched database follows, since the functional constraints
 bound the stitched scan ports.
 
-`make signoff` rebuilds release 1.1 from a clean checkout to the GDS, then the release 1.2
-ECO on its final database to a second GDS. While the ECO runs, `signoff run` checks release
-1.1 in full with `--record` and its own checks run. Once the ECO's GDS is written, `signoff
-run` checks the ECO's configuration with `--record`, beside the hand-off views, written from
-the ECO's database and each read back, and the ECO's own checks. The own checks (`make
-own-checks` and `make -f eco/checks.mk own-checks`) are the model tests, the four-state run, the
-capture macro enable check, the Gray-bus report and the clock report on the extracted final
-database, the SLVT share, the scan shift simulation and the floorplan and scan check. `make
-check-selftest` runs each own check once on a bad input and requires it to fail, `make
-check-views-selftest` does the same for the views' read-back checks, and `make eco-selftest`
-for the ECO's changed-register check and the held-wire route's DEF steps (`make
-held-route-selftest`, which CI runs too).
+`make signoff` builds the block from a clean checkout to the GDS. Then `signoff run
+--record` checks it in full beside the hand-off views, which are written from the final
+database and each read back, and the own checks follow. The own checks (`make own-checks`)
+are the model tests, the four-state run, the capture macro enable check, the Gray-bus
+report and the clock report on the extracted final database, the SLVT share, the scan shift
+simulation and the floorplan and scan check. `make check-selftest` runs each own check once
+on a bad input and requires it to fail, and `make check-views-selftest` does the same for
+the views' read-back checks.
 
 The stages after synthesis are floorplan and grid, scan swap, placement, scan stitching,
 clock trees, shift-mode hold (one session a corner), global route with repair, detailed
@@ -175,77 +166,69 @@ route, the functional ECO, the shift ECO (one session a corner, then a functiona
 at both corners that repairs any functional miss a shift repair made), fill and final. The
 flow's shift sessions read a copy of the shift SDC with scan_en left free, so that the
 registers behind clock gates are timed as sign-off times them. Each ECO passes the routed
-database through when nothing fails. The stages are stamped by the
-content of their inputs, so a stage reruns only when a script, the RTL or the functional
-constraints change. Stages up to global route run on 2 threads and detailed routing and
-the ECOs on 12 (`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes every ECO session
-through unrepaired.
-
-The ECO of release 1.2 (doc/spec.rst, Release 1.2 ECO) synthesizes the patched RTL with the
-same settings, copies the fan-in cones of the changed registers into release 1.1's final
-database, removes the gates left driving nothing, places the new cells beside their loads
-with every other cell locked, joins the new flops to a scan chain and reroutes the touched
-nets with every other wire held. The release 1.1 ECO sessions then run on it in
-`build/eco/flow` with the same held-wire route, followed by fill, the final database and the
-GDS.
+database through when nothing fails. Where only slew fails, the functional ECO first gives
+the failing nets' drivers the SLVT cell of their size, and the last functional session does
+the same for clk_core's leaf clock buffers near the insertion or skew bound; neither
+changes a wire, and the swap is kept only if every check then passes. The stages are stamped by the content of their
+inputs, so a stage reruns only when a script, the RTL or the functional constraints
+change. Stages up to global route run on 2 threads and detailed routing and the ECOs on 12
+(`ROUTE_THREADS`), whatever `THREADS` is. `ECO_REPAIR=0` passes every ECO session through
+unrepaired.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`, `make vectors`,
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
 `make shift-hold`, `make global-route`, `make route`, `make eco`, `make final`, `make gds`,
 `make views`, `make handoff-docs` (copies the generated Gray-bus report and pin table into
 `doc/`), `make gray-bus`, `make clock-report`, `make vt-share`, `make scan-shift`, `make
-check-floorplan`, `make macro-enable`, and for the ECO `make eco-sources`, `make eco-synth`,
-`make eco-change`, `make eco-repair`, `make eco-final`, `make eco-gds` and `make -f
-eco/checks.mk views handoff-docs`. Build outputs go to `build/` (the ECO's to `build/eco/`).
+check-floorplan` and `make macro-enable`. Build outputs go to `build/`.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model; the full RTL,
-frozen; the testbench with mutants and coverage above their bars; 21 scan chains of at
-most 640 flops; the power grid, redesigned from the IR trace of the first layout
-(runs/ir_grid.rst); clock trees rebuilt at the cause of the insertion miss
+frozen, with release 1.2's change; the testbench with mutants and coverage above their
+bars; 21 scan chains of at most 640 flops; the power grid, redesigned from the IR trace of
+the first layout (runs/ir_grid.rst); clock trees rebuilt at the cause of the insertion miss
 (runs/cts_insertion.rst); shift-mode hold repaired before routing, one session a corner
 (runs/shift_hold.rst), with the registers behind clock gates timed as sign-off times them
 (runs/shift_gated.rst); global-route repair with margins, so that the routed database
-needed only 21 cells of functional ECO; the ECO stages on by default in `make signoff`,
-with a functional check after the shift repairs; sign-off with SIGNOFF PASS from one clean
-`make signoff` (runs/signoff_final.rst); the hand-off views with their read-back, the
+needs only a small functional ECO; the ECO stages on by default in `make signoff`, with a
+functional check after the shift repairs; the hand-off views with their read-back, the
 Gray-bus report and the integration notes; the own checks, each seen to fail on a bad
-input. For release 1.2: the change as RTL and testbench patches, the interface and
-specification of both releases, review row DR-19 with its tests, the changed-register check
-of the ECO with its self-test, the ECO stages to a GDS with the held-wire route, and release
-1.1's configuration passing on a rebuilt release 1.1 database.
+input. For release 1.2: the FREQ_SHIFT repair with its test, a new layout signed off
+(runs/release12_layout.rst) with the ECO's slew and clock-target repairs by threshold
+voltage, and the hand-off views, Gray-bus report and pin table of that layout.
 
 Nothing stands in `signoff/pending`.
 
 Also open:
-- Release 1.2 has no signed-off database. The second run of the ECO stages gave SIGNOFF
-  FAIL (frozen, routing, drc, lvs; runs/eco_release12.rst). Three things are open:
-  - The scratch router of the held-wire route does not keep corner-to-corner spacing. A
-    mending round that routed both nets of each violation left all of them. The router's
-    checker in the flow's database does find them. The route now checks in tiles after its
-    rounds and falls back to the router on the whole block. That costs a full route on
-    each ECO stage until the cause is found, and it has not run inside a stage yet.
-  - The resized cells that move need listing as [frozen] exceptions.
-  - A third run with the rule for nets at the changed cells had not finished at the time of
-    writing.
-- One clean `make signoff` with both configurations has not run, and it does not fit a
-  session yet: release 1.1 alone took 4 h 42 min to the GDS here, the ECO stages 1 h 15 min,
-  and each sign-off run about 45 min.
+- An ECO that must route cannot yet be finished on release 1.2's layout. Its detailed
+  route stopped with DRT-1231 on an untouched flop, and both retries, one with every wire
+  removed and one with the nets of the named cell removed, routed the whole block again
+  and left 166 violations. A fresh router session on the routed database alone reports 149
+  of them (metal spacing on M1 and M2 between clock nets and VSS) in its first pass, where
+  the routing stage ended with none; the cause is not found (runs/release12_layout.rst).
+  Release 1.2 needed no ECO route: threshold-voltage swaps did the repairs.
+- Margins: setup at SS passes by 19.1 ps (u_capture0 read data to u_csr/resp_rdata), hold
+  at FF by 10.8 ps in func and 8.1 ps in shift, and clk_core's skew at SS is 76.1 ps
+  against 80 after the leaf swap.
 - A rebuild of release 1.1 (`make gds` of c91b9d2) matched the signed-off run up to global
   route but not after detailed route (setup +9.3 ps at SS against +0.4 ps), so the detailed
-  route does not repeat exactly here.
-- Survivors 14, 92 and 109 remain in both configurations. 14 and 109 cannot be seen at the
-  ports (the toggle's inversion cancels in the edge detector after the first rclk cycles of
-  the power-up reset, and the control port refuses START while the FFT is busy). 92 is
-  caught by `make macro-enable`, which sign-off cannot run since its bench may not reach
-  inside the design.
-- The testbench of release 1.2 runs 36 s of RTL simulation under load, near the 40 s that
-  sign-off asks of all runs together.
-- Setup at SS passes by 0.4 ps in the signed-off layout of release 1.1 (u_csr/resp_rdata[18]),
-  and hold at FF by 7.4 ps.
-- The ECOs' fallback on DRT-1231 has not run (runs/eco_drt1231.rst).
+  route did not repeat exactly on that machine. On this one, two runs of release 1.2 gave
+  the same routed database figures (runs/release12_layout.rst).
+- Survivors 14, 92 and 109 remain. 14 and 109 cannot be seen at the ports (the toggle's
+  inversion cancels in the edge detector after the first rclk cycles of the power-up reset,
+  and the control port refuses START while the FFT is busy). 92 is caught by `make
+  macro-enable`, which sign-off cannot run since its bench may not reach inside the design.
+- The FREQ_SHIFT writes of test=ppm have known weaknesses. Each write is judged against
+  every cut from the words sent 16 ns before the write began to the write's end, so a cut a
+  few words from the true one can pass. Whether a write splits a word depends on the cycle
+  in which it lands: the run's timing is fixed, and on release 1.1's `deskew_tie` it splits
+  six of the eight writes (two raises, four lowers), so two writes test nothing there.
+  VOTE_GAIN is not varied, and only lane 0 is written under traffic.
+- A running capture shares the staging register with control-port writes: samples staged
+  before an ARM are overwritten. The specification gives 4 to 6 core cycles from a word's
+  pop to its sample, where the RTL has a fixed six. Neither is changed here.
 - The power figure rests on typical-only SRAM models and the specification's per-macro
   figures, so it is an estimate.
-- CI took about 30 minutes at the last landing, against an aim of 20, and now runs the
-  bench, mutants and coverage of both configurations. The flow branch bounds it.
+- CI took 1,166 s at the last landing, against an aim of 20 minutes. The flow branch
+  bounds it.
