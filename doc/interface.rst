@@ -609,30 +609,41 @@ handshake has finished, and that needs a running rclk on that lane.
 Revisions
 =========
 
-This document describes release 1.2. Release 1.1 differs as follows:
+This document describes release 1.3. Earlier releases differ as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Item
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - ID
      - 0x434A_0001
+     - 0x434A_0002
      - 0x434A_0002
    * - 0x002C
      - unmapped, SLVERR
      - ALARM_MASK
+     - ALARM_MASK
    * - ``alarm[n]``, n = 0 to 3
      - ALARM_EN[n] & OR(FAULT[4n+3:4n])
      - ALARM_EN[n] & OR(FAULT[4n+3:4n] & ALARM_MASK[3:0])
+     - as release 1.2
    * - FREQ_SHIFT written while a lane streams
      - A word can take the old FREQ_SHIFT for its fraction update and the new one for
        its prediction. The lane's later TIE samples then stay off by one LSB or more (up
        to about one UI when FREQ_SHIFT is lowered) until its next origin restart.
      - Each word carries the FREQ_SHIFT of its fraction update to its prediction.
+     - as release 1.2
+   * - Capture samples staged before a capture of the lane
+     - The capture overwrites staging slots 0 to 2 with its own kept samples.
+     - as release 1.1
+     - The staged samples survive the capture.
 
-With ALARM_MASK at its reset value, the ports of release 1.2 behave exactly as those of
+Releases 1.2 and 1.3 read the same ID. Software that must work on release 1.2 writes all
+four samples of a capture word after the lane's last capture, not across it. With
+ALARM_MASK at its reset value, the ports of release 1.2 behave exactly as those of
 release 1.1, apart from the ID value, the accesses to 0x002C and the TIE samples after a
 FREQ_SHIFT write while a lane streams.

@@ -402,7 +402,9 @@ the buffer is busy. ``busy`` is high while armed or capturing.
 The FFT reads the buffer while the FFT is busy, and the control port reads and writes
 it otherwise. A control-port write of sample s is staged, and the word is written when a
 sample with s[1:0] = 3 is written, so samples 4j to 4j+2 sit in a three-slot staging
-register until then. Reads return the 16-bit sample from the macro. The
+register until then. A capture packs its kept samples in an assembly register of its own,
+so staged samples survive a capture of the lane. Reads return the 16-bit sample from the
+macro. The
 logic and the macro sit behind a ``cjm_clock_gate``, enabled while armed, capturing or
 accessed.
 
@@ -1336,10 +1338,16 @@ Project scripts cover what the sign-off command does not measure:
 Revisions
 =========
 
-This document describes release 1.2, a functional change of ``csr_block`` and
-``deskew_tie``. Release 1.1 has no ALARM_MASK (0x002C is unmapped and gets SLVERR), its ID
-reads 0x434A_0001, and its lane alarms are not masked. In release 1.2 each word carries
-the FREQ_SHIFT of its fraction update to its prediction.
+This document describes release 1.3. It differs from release 1.2 in ``capture_buf`` alone.
+In release 1.2 the kept samples of a capture and the control port's writes share one
+staging register, so a capture of a lane overwrites the samples that the control port has
+staged for that lane. A word written after the capture then holds captured samples in
+slots 0 to 2. Release 1.3 gives the capture its own assembly register.
+
+Release 1.2 is a functional change of ``csr_block`` and ``deskew_tie`` against release 1.1.
+Release 1.1 has no ALARM_MASK (0x002C is unmapped and gets SLVERR), its ID reads
+0x434A_0001, and its lane alarms are not masked. In release 1.2 each word carries the
+FREQ_SHIFT of its fraction update to its prediction.
 
 Release 1.1 reads the live FREQ_SHIFT at the fraction update and again one core cycle
 later at the prediction. A TIE_CFG write that changes FREQ_SHIFT while a lane streams can

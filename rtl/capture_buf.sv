@@ -30,7 +30,8 @@ module capture_buf (
   logic [1:0]  decim_mode;       // DECIM latched at arm
   logic [3:0]  phase;            // samples since the last kept one
   logic [9:0]  sample_count;
-  logic [47:0] staging;          // samples 4j to 4j+2 of the word being built
+  logic [47:0] assembly;         // kept samples 4j to 4j+2 of the word being captured
+  logic [47:0] staging;          // control-port samples 4j to 4j+2 of the word being written
   logic [1:0]  csr_slot;
 
   // CLOCK GATE
@@ -85,27 +86,40 @@ module capture_buf (
   end
 
   // PACKING
-  // Kept samples and control-port writes share the staging register, and the fourth
-  // sample of a word goes straight to the macro with the three staged ones.
-  logic        stage_strobe;
-  logic [1:0]  stage_slot;
-  logic [15:0] stage_data;
+  // Kept samples fill the assembly register and control-port writes the staging register,
+  // so neither overwrites the other's samples. The fourth sample of a word goes straight
+  // to the macro with the three held ones.
+  logic        capture_write;
+  logic        csr_word_write;
   logic        word_write;
+  logic [63:0] word_data;
 
-  assign stage_strobe = busy ? keep : csr_wr_en;
-  assign stage_slot = busy ? sample_count[1:0] : csr_sample[1:0];
-  assign stage_data = busy ? sample_tie : csr_wdata;
-  assign word_write = stage_strobe & (stage_slot == 2'd3);
+  assign capture_write = keep & (sample_count[1:0] == 2'd3);
+  assign csr_word_write = ~busy & csr_wr_en & (csr_sample[1:0] == 2'd3);
+  assign word_write = capture_write | csr_word_write;
+  assign word_data = busy ? {sample_tie, assembly} : {csr_wdata, staging};
 
   always_ff @(posedge capture_clk) begin
-    if (stage_strobe & (stage_slot == 2'd0)) begin
-      staging[15:0] <= stage_data;
+    if (keep & (sample_count[1:0] == 2'd0)) begin
+      assembly[15:0] <= sample_tie;
     end
-    if (stage_strobe & (stage_slot == 2'd1)) begin
-      staging[31:16] <= stage_data;
+    if (keep & (sample_count[1:0] == 2'd1)) begin
+      assembly[31:16] <= sample_tie;
     end
-    if (stage_strobe & (stage_slot == 2'd2)) begin
-      staging[47:32] <= stage_data;
+    if (keep & (sample_count[1:0] == 2'd2)) begin
+      assembly[47:32] <= sample_tie;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (~busy & csr_wr_en & (csr_sample[1:0] == 2'd0)) begin
+      staging[15:0] <= csr_wdata;
+    end
+    if (~busy & csr_wr_en & (csr_sample[1:0] == 2'd1)) begin
+      staging[31:16] <= csr_wdata;
+    end
+    if (~busy & csr_wr_en & (csr_sample[1:0] == 2'd2)) begin
+      staging[47:32] <= csr_wdata;
     end
   end
 
@@ -122,7 +136,7 @@ module capture_buf (
     .ce    (ram_enable),
     .we    (word_write),
     .addr  (ram_addr),
-    .wdata ({stage_data, staging}),
+    .wdata (word_data),
     .rdata (rd_data)
   );
 

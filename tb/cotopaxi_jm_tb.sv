@@ -3013,6 +3013,7 @@ module cotopaxi_jm_tb;
     for (int i = 0; i < 6; i++) write_reg(ADDR_CM_THRESH, 32'(i * 4097));
     check_reg(ADDR_CM_THRESH, 32'(5 * 4097));
     late_response_check();
+    staging_across_capture();
   endtask
 
   // A clk_cfg reset while a histogram read waits in csr_block. Lane 2 runs at the core
@@ -3070,6 +3071,33 @@ module cotopaxi_jm_tb;
     if (data < 60) fail($sformatf("engine 2 bin 256 = %0d after the traffic at the core rate", data));
     write_reg(ADDR_LANE_EN, 0);
     write_reg(ADDR_HIST_EN, 0);
+  endtask
+
+  // Samples staged before a capture of their lane must still go into the word written
+  // after it. Lane 0 captures with DECIM 0 and lane 1 with DECIM 1.
+  task automatic staging_across_capture();
+    logic [31:0] data;
+    logic [15:0] base;
+    int values [4] = '{17999, -3210, 1234, -32767};
+    for (int n = 0; n < 2; n++) begin
+      base = ADDR_CAPTURE + 16'(n * 16'h1000) + 16'(4 * 276);
+      write_reg(ADDR_LANE_EN, 32'h1 << n);
+      for (int s = 0; s < 3; s++) write_reg(base + 16'(4 * s), 32'(values[s] + n));
+      write_reg(ADDR_CAP_CTRL, (n << 4) | (1 << n));
+      lane_traffic[n] = 1'b1;
+      wait_capture_done(4'h1 << n);
+      lane_traffic[n] = 1'b0;
+      write_reg(base + 16'd12, 32'(values[3] + n));
+      for (int s = 0; s < 4; s++) begin
+        read_reg(base + 16'(4 * s), data);
+        checks++;
+        if (data !== 32'(values[s] + n)) begin
+          fail($sformatf("staging across a DECIM %0d capture: lane %0d sample %0d = 0x%08h, expected 0x%08h", n, n, 276 + s,
+                         data, 32'(values[s] + n)));
+        end
+      end
+    end
+    write_reg(ADDR_LANE_EN, 0);
   endtask
 
   // TEST: ALARM MASK
