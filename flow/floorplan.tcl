@@ -8,7 +8,9 @@ proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 53% and is twice as wide as it is tall.
+# The core is the one that 53% of the frozen RTL's synthesized cells and macros gave in a 2:1
+# rectangle. It stays fixed because the die area is a locked limit, and later RTL changes only
+# move the starting utilization, which must stay within a point of 53%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,9 +22,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
 set row_height 0.270
-set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}] $row_height]
+set core_height [expr {485 * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 
 # The margins keep the die at 2:1 and the rows on the M2 track pattern.
