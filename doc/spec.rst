@@ -984,9 +984,9 @@ figures are estimates, because the macros have typical-only models that state li
      - 131.4
      - 43.4
 
-That is 188 mA at 0.7 V, 81 % of it in the SRAMs. On release 1.2's signed-off
-layout (runs/release12_layout.rst) the same run gives 131.9 mW: SRAM macros 105.9,
-registers 11.4, clock network 9.5 and other standard cells 5.1 mW.
+That is 188 mA at 0.7 V, 81 % of it in the SRAMs. On release 1.3's signed-off
+layout (runs/release13_layout.rst) the same run gives 132.0 mW: SRAM macros 105.9,
+registers 11.4, clock network 9.5 and other standard cells 5.2 mW.
 
 
 Sizes and margins
@@ -1226,20 +1226,22 @@ latches are needed, and no chain ends on a synchronizer's first stage. ``scan_in
 and the chains are stitched in the layout. The plan's "about 18 chains" gave nine chains
 of about 800 flops in clk_core, so the port count was raised to 21 before RTL freeze.
 
-The stitched design has 10,689 scan flops: 7,212 in clk_core, 847 in each rclk domain and
-89 in clk_cfg. The clk_core chains hold 601 flops each, the rclk chains 423 or 424
-(runs/layout_first_pass.rst).
+The stitched design of release 1.3 has 10,890 scan flops: 7,413 in clk_core, 847 in each
+rclk domain and 89 in clk_cfg. The clk_core chains hold 617 or 618 flops, the rclk chains
+422 to 425 (``make scan-shift``, runs/release13_layout.rst).
 
 
-Release 1.2 layout
-==================
+Layouts of releases 1.2 and 1.3
+===============================
 
-Release 1.2 is laid out anew from its own RTL by the same flow as release 1.1. It changes
-``csr_block`` (ALARM_MASK and the ID) and ``deskew_tie`` (one FREQ_SHIFT a word), adds about
-ten flops, and keeps the outline, floorplan, pin edges and layers, and limits of release
-1.1. The pin placer places each pin again within its edge group, so pin positions differ
-from release 1.1's (doc/integration.rst, Pin table). Release 1.1 is
-rebuilt by ``make`` at its own commit.
+Each release is laid out anew from its own RTL by the same flow. Release 1.2 changes
+``csr_block`` (ALARM_MASK and the ID) and ``deskew_tie`` (one FREQ_SHIFT a word) and adds
+about ten flops. Release 1.3 changes ``capture_buf`` (the capture's own assembly register)
+and adds 192 flops. Both keep the outline, floorplan, pin edges and layers, and limits of
+release 1.1. The floorplan holds the outline of RTL freeze, so release 1.3 starts at
+53.22 % utilization. The pin placer places each pin again within its edge group, so pin
+positions differ from one release to the next (doc/integration.rst, Pin table). Each
+release is rebuilt by ``make`` at its own commit.
 
 Release 1.2 was first built as a functional ECO on release 1.1's routed database. Those
 scripts, patches and the ECO's sign-off configuration stay in ``eco/`` and run only at the
@@ -1255,7 +1257,8 @@ On the routed database the flow's ECO sessions repair what extraction shows. Whe
 slew fails, the drivers of the failing nets first take the SLVT cell of their size, and
 where clk_core's insertion or skew at SS comes within 5 ps of its bound, so do the leaf
 clock buffers of the latest registers; neither changes a wire. Release 1.2's layout needed
-both: three drivers and six leaf buffers (runs/release12_layout.rst).
+both (three drivers and six leaf buffers, runs/release12_layout.rst), and release 1.3's one
+driver (runs/release13_layout.rst).
 
 The ECO's [frozen] exception ``u_csr/_*_`` in ``eco/cotopaxi_jm_eco.toml`` excepts every
 unnamed gate of the control block, not only the gates that the change removes. A new layout
@@ -1267,8 +1270,8 @@ Verification plan
 
 The self-checking top-level testbench is written from this document and the interface
 document, independently of the RTL, and checks against the bit-accurate reference model
-in ``model/`` through the FFT vectors that the model writes. Release 1.2 has twelve runs,
-which take about 15 seconds together on the RTL on an idle machine.
+in ``model/`` through the FFT vectors that the model writes. It has twelve runs, which take
+about 15 seconds together on the RTL on an idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -1313,7 +1316,8 @@ which take about 15 seconds together on the RTL on an idle machine.
    * - test=axi
      - Every register and window, SLVERR cases, WSTRB, simultaneous read and write, and a
        clk_cfg reset while a histogram read is held off, followed by a read that must
-       get its own answer.
+       get its own answer. Samples staged on lanes 0 and 1 before a whole capture of the
+       lane (DECIM 0 and 1), completed by the fourth write after it and read back.
    * - test=alarmmask
      - ALARM_MASK reset value, read and write with its reserved bits, and the ID. Each
        fault class masked and unmasked on every lane, a mask write in the cycle a fault

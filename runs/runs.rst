@@ -181,3 +181,12 @@ parasitics with ideal clocks.
      - 0
      - 0 (router)
      - 78,641 cells, 59.0% utilization
+   * - `release13_layout <release13_layout.rst>`_
+     - 6efc015
+     - clean ``make signoff`` of 71b4e7f: routed, functional ECO by one SLVT swap, fill, GDS, views, full sign-off (SIGNOFF PASS), own checks, and ``--release`` (SIGNOFF PASS) with record 71a4968
+     - +29.6
+     - 0
+     - +6.3 (func and shift FF)
+     - 0
+     - 0 (router)
+     - 79,418 cells, 59.6% utilization

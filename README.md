@@ -15,14 +15,13 @@ from SystemVerilog RTL through ORFS synthesis and the project's own Tcl stages.
 ## Targets and measured results
 
 The sign-off command is `signoff` (installed on the build machine); only its
-`SIGNOFF PASS` counts as signed off. Release 1.2 is **signed off**. Its layout was built by
-`make signoff` from a clean clone with an empty `build/` (commit 3a04ad0, resumed from the
-routed database at commit 3391d77 after changes to the ECO stages; runs/release12_layout.rst).
-The full sign-off run of that `make signoff` ends `SIGNOFF PASS cotopaxi_jm: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check
-passes. `signoff run --release` on the same build, with the record of commit 0e4070f, ends
-`SIGNOFF PASS cotopaxi_jm: 29 passed`. Nothing stands in `signoff/pending`. Figures below
-come from the full run unless another is named.
+`SIGNOFF PASS` counts as signed off. Release 1.3 is **signed off**. Its layout was built by
+one `make signoff` from a clean clone of commit 71b4e7f with an empty `build/`
+(runs/release13_layout.rst). The full sign-off run of that `make signoff` ends `SIGNOFF PASS
+cotopaxi_jm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and every own check passes. `signoff run --release` on the same build, with the record of
+commit 71a4968, ends `SIGNOFF PASS cotopaxi_jm: 29 passed`. Nothing stands in
+`signoff/pending`. Figures below come from the full run unless another is named.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -32,20 +31,20 @@ come from the full run unless another is named.
 | Coverage: 90% of lines and branches | 99.40% lines, 98.68% branches | same |
 | Bench on the synthesized and the final netlists | 24 of 24 | same |
 | Equivalence, RTL match, structure, crossings, placement, macros, grid | all pass | same |
-| Setup and hold, every mode, SS and FF, extracted | func setup +19.1 ps at SS, hold +10.8 ps at FF; shift hold +19.1 / +11.3 / +8.1 ps at SS / TT / FF; func setup at TT and FF +217.6 and +310.8 ps | same |
-| Slew, capacitance and fanout | all met (worst slew 289 ps at SS against 320) | same |
-| Clock-pin slew 60 ps at TT | worst 45.5 ps | same |
-| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 474,561 um of signal wire, 792,793 vias; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
-| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,858 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
-| Static IR drop 3% per rail | VDD 1.45% (10.2 mV), VSS 1.44% (10.1 mV) | same |
-| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 76.1 ps; insertion 341.8 ps (clk_core) and 329.8 ps (clk_cfg) at SS, rclk at most 145.3 ps; lane input flops at most 145.2 ps | `make clock-report` on the extracted final database |
-| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 114.1 ps, spread up to 20.0 ps; read data up to 312.0 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
-| SLVT share at most 25% | 23.79% of 78,641 cells | `make vt-share` |
-| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 602 flops (10,698 scan flops); every chain shifts | `make scan-shift` on the final netlist |
+| Setup and hold, every mode, SS and FF, extracted | func setup +29.6 ps at SS, hold +6.3 ps at FF; shift hold +26.4 / +14.3 / +6.3 ps at SS / TT / FF; func setup at TT and FF +195.1 and +284.1 ps | same |
+| Slew, capacitance and fanout | all met (worst slew 313 ps at SS against 320) | same |
+| Clock-pin slew 60 ps at TT | worst 44.6 ps | same |
+| Routing on M2 to M7 with no violation, every third M7 track free | 0 router violations after 7 passes; 489,485 um of signal wire, 797,000 vias; 1,387 reserved M7 tracks in place | same, `make check-floorplan` |
+| DRC and LVS | DRC: no judged marker (the deck ran on 76 of 378 windows; 35,746 markers in 18 rules that stock blocks also break are not judged); LVS: 7 of 7, metal traced to the cell pins | same |
+| Static IR drop 3% per rail | VDD 1.26% (8.85 mV), VSS 1.29% (9.03 mV) | same |
+| Skew 80 ps and insertion 350 ps per domain (250 ps to the lane input flops), SS and FF | skew at most 65.0 ps; insertion 323.4 ps (clk_core) and 300.4 ps (clk_cfg) at SS, rclk at most 148.7 ps; lane input flops at most 148.7 ps | `make clock-report` on the extracted final database |
+| Gray buses under 600 ps, spread under 250 ps | pointer bits up to 118.9 ps, spread up to 25.6 ps; read data up to 301.6 ps against its 500 ps bound | `make gray-bus`, doc/gray_bus_report.rst |
+| SLVT share at most 25% | 22.83% of 79,418 cells | `make vt-share` |
+| Scan chains of at most 640 flops, shifted in simulation | 21 chains of 89 to 618 flops (10,890 scan flops); every chain shifts | `make scan-shift` on the final netlist |
 | No control output unknown after reset (Icarus) | pass | `make fourstate` |
-| Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 52.87%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
-| Power (an estimate on typical-only SRAM models) | 131.9 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.5, combinational 5.1 | full `signoff run` |
-| About 50,000 placed instances (an estimate) | 78,641 placed cells and 20 macros | full `signoff run` |
+| Starting utilization 53% in a 2:1 rectangle; die 35,400 to 35,437 um2, aspect 1.98 to 2.02 | 53.22%, core 261.90 x 130.95 um, die 266.22 x 133.11 um (35,436.5 um2, aspect 2.00) | `make check-floorplan`, full `signoff run` |
+| Power (an estimate on typical-only SRAM models) | 132.0 mW at TT: SRAM macros 105.9, sequential 11.4, clock trees 9.5, combinational 5.2 | full `signoff run` |
+| About 50,000 placed instances (an estimate) | 79,418 placed cells and 20 macros | full `signoff run` |
 
 ## Releases
 
@@ -57,8 +56,28 @@ database and the commit that recorded its sign-off.
 | 1.0 | dc88565 (clean `make signoff` started on 5b44148) | fa28e32, runs/signoff_closure.rst | `signoff run --release`: SIGNOFF FAIL |
 | 1.1 | f09a3c6 | 636c888 and 306dc77, runs/signoff_final.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
 | 1.2 | 3a04ad0 to the routed database, 3391d77 from the functional ECO on | 0e4070f, runs/release12_layout.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
+| 1.3 | 71b4e7f | 71a4968, runs/release13_layout.rst | SIGNOFF PASS, `--release` SIGNOFF PASS |
 
-### Release 1.2
+### Release 1.3
+
+Release 1.3 corrects the capture staging fault of releases 1.1 and 1.2 (doc/interface.rst,
+Revisions). In those releases one staging register of `capture_buf` takes both the
+capture's kept samples and the control port's capture-window writes, so a capture of a
+lane overwrites the samples that the control port has staged for it, and the word written
+after the capture holds captured samples in slots 0 to 2. Release 1.3 packs the kept samples
+in an assembly register of its own. test=axi stages three samples on lanes 0 and 1, runs a
+whole capture of each lane (DECIM 0 and 1) and completes and reads the word after it. Its
+six staged reads fail on release 1.2's `capture_buf` and pass on release 1.3's.
+
+Release 1.3 is a new layout of its own RTL by the flow of release 1.2, with the outline,
+floorplan, pin edges and layers, and limits of release 1.2 (runs/release13_layout.rst). The
+floorplan now holds the outline of RTL freeze, since the new registers (119 um2) would
+otherwise have grown the die past the specification's limit. Pin positions within each
+edge group differ from release 1.2's (doc/integration.rst, Pin table). No ECO route was
+needed: one driver took the SLVT cell of its size for slew, and the clock bounds held
+without a swap.
+
+### Release 1.2 (signed off, with the capture staging fault)
 
 Release 1.2 adds ALARM_MASK (0x002C) and ID 0x434A_0002, and corrects the FREQ_SHIFT fault
 of release 1.1 (doc/interface.rst, Revisions). In release 1.1, a TIE_CFG write that lands
@@ -84,7 +103,7 @@ which frees every unnamed gate of the control block, not only the gates that the
 removes. A new layout has no frozen check, so the exception is not used. A return to the
 ECO would need the removed gates listed by name from the change stage's patch report.
 
-### Release 1.1 (signed off, with the FREQ_SHIFT fault)
+### Release 1.1 (signed off, with the FREQ_SHIFT and capture staging faults)
 
 The layout of release 1.1 is the one of the clean `make signoff` of commit f09a3c6; the
 commits after it up to c91b9d2 change only `signoff/pending` (removed), records and documents.
@@ -92,7 +111,8 @@ commits after it up to c91b9d2 change only `signoff/pending` (removed), records 
 cotopaxi_jm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` in 29
 minutes, with the record check passing on the `runs/signoff.csv` that the full run wrote
 (runs/signoff_final.rst). Its hand-off views were built by `make views` from that database and
-read back (runs/views_read_back.rst). Release 1.1 has the FREQ_SHIFT fault above.
+read back (runs/views_read_back.rst). Release 1.1 has the FREQ_SHIFT fault and the capture
+staging fault above.
 
 ### Release 1.0 (not signed off)
 
@@ -104,10 +124,16 @@ up to 47.5 ps at FF on scan inputs of chains behind clock gates. Release 1.1 clo
 ## RTL freeze
 
 The RTL was frozen at commit a975d31. Later RTL changes need a reason from a report, a
-review or a failing test. Release 1.2 (commit 0beb3c1) is the one change since: ALARM_MASK
-and the new ID, and the FREQ_SHIFT register in `deskew_tie` that the FREQ_SHIFT writes of
-test=ppm need. It adds about ten flops (9,004 um2 of synthesized cells against 9,001), so
-the outline that 53% starting utilization and a 2:1 aspect gave the frozen RTL stands:
+review or a failing test. There have been two since:
+
+- Release 1.2 (commit 0beb3c1): ALARM_MASK and the new ID, and the FREQ_SHIFT register in
+  `deskew_tie` that the FREQ_SHIFT writes of test=ppm need. About ten flops.
+- Release 1.3 (commit 6efc015): the capture's own assembly register in `capture_buf`,
+  which the staged reads of test=axi need. 192 flops and 119 um2 of synthesized cells
+  (9,123 um2 against 9,004).
+
+The floorplan keeps the outline that 53% starting utilization and a 2:1 aspect gave the
+frozen RTL, so release 1.3 starts at 53.22%:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -185,8 +211,8 @@ check-floorplan` and `make macro-enable`. Build outputs go to `build/`.
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model; the full RTL,
-frozen, with release 1.2's change; the testbench with mutants and coverage above their
-bars; 21 scan chains of at most 640 flops; the power grid, redesigned from the IR trace of
+frozen, with the changes of releases 1.2 and 1.3; the testbench with mutants and coverage
+above their bars; 21 scan chains of at most 640 flops; the power grid, redesigned from the IR trace of
 the first layout (runs/ir_grid.rst); clock trees rebuilt at the cause of the insertion miss
 (runs/cts_insertion.rst); shift-mode hold repaired before routing, one session a corner
 (runs/shift_hold.rst), with the registers behind clock gates timed as sign-off times them
@@ -196,26 +222,30 @@ functional check after the shift repairs; the hand-off views with their read-bac
 Gray-bus report and the integration notes; the own checks, each seen to fail on a bad
 input. For release 1.2: the FREQ_SHIFT repair with its test, a new layout signed off
 (runs/release12_layout.rst) with the ECO's slew and clock-target repairs by threshold
-voltage, and the hand-off views, Gray-bus report and pin table of that layout.
+voltage, and the hand-off views, Gray-bus report and pin table of that layout. For release
+1.3: the capture's own assembly register with its test, and a new layout signed off
+(runs/release13_layout.rst) with its views, Gray-bus report and pin table.
 
 Nothing stands in `signoff/pending`.
 
 Also open:
-- An ECO that must route cannot yet be finished on release 1.2's layout. Its detailed
+- An ECO that must route could not be finished on release 1.2's layout. Its detailed
   route stopped with DRT-1231 on an untouched flop, and both retries, one with every wire
   removed and one with the nets of the named cell removed, routed the whole block again
-  and left 166 violations. A fresh router session on the routed database alone reports 149
-  of them (metal spacing on M1 and M2 between clock nets and VSS) in its first pass, where
-  the routing stage ended with none; the cause is not found (runs/release12_layout.rst).
-  Release 1.2 needed no ECO route: threshold-voltage swaps did the repairs.
-- Margins: setup at SS passes by 19.1 ps (u_capture0 read data to u_csr/resp_rdata), hold
-  at FF by 10.8 ps in func and 8.1 ps in shift, and clk_core's skew at SS is 76.1 ps
-  against 80 after the leaf swap.
+  and left 166 violations. A fresh router session on that routed database alone reports
+  149 of them (metal spacing on M1 and M2 between clock nets and VSS) in its first pass,
+  where the routing stage ended with none; the cause is not found
+  (runs/release12_layout.rst). Neither release needed an ECO route, and no ECO route has
+  been tried on release 1.3's layout.
+- Margins: setup at SS passes by 29.6 ps (u_capture0 read data to u_csr/resp_rdata), hold
+  at FF by 6.3 ps in func and shift (u_fft/cap_rd_addr to a capture SRAM's address), and
+  clk_core's skew at SS is 65.0 ps against 80.
 - A rebuild of release 1.1 (`make gds` of c91b9d2) matched the signed-off run up to global
   route but not after detailed route (setup +9.3 ps at SS against +0.4 ps), so the detailed
   route did not repeat exactly on that machine. On this one, two runs of release 1.2 gave
   the same routed database figures (runs/release12_layout.rst).
-- Survivors 14, 92 and 109 remain. 14 and 109 cannot be seen at the ports (the toggle's
+- Survivors 14, 92 and 110 remain (110 is the former 109, renumbered by the changed
+  `capture_buf`). 14 and 110 cannot be seen at the ports (the toggle's
   inversion cancels in the edge detector after the first rclk cycles of the power-up reset,
   and the control port refuses START while the FFT is busy). 92 is caught by `make
   macro-enable`, which sign-off cannot run since its bench may not reach inside the design.
@@ -225,10 +255,16 @@ Also open:
   in which it lands: the run's timing is fixed, and on release 1.1's `deskew_tie` it splits
   six of the eight writes (two raises, four lowers), so two writes test nothing there.
   VOTE_GAIN is not varied, and only lane 0 is written under traffic.
-- A running capture shares the staging register with control-port writes: samples staged
-  before an ARM are overwritten. The specification gives 4 to 6 core cycles from a word's
-  pop to its sample, where the RTL has a fixed six. Neither is changed here.
+- The specification gives 4 to 6 core cycles from a word's pop to its sample, where the
+  RTL has a fixed six. It is not changed.
+- Releases 1.2 and 1.3 read the same ID (0x434A_0002), so software cannot tell from the ID
+  whether the capture staging fault is present. doc/interface.rst gives the way of writing
+  that works on both.
+- The staging test of test=axi covers DECIM 0 and 1 on lanes 0 and 1 only, and the lanes'
+  TIE samples are 0 during its captures, so a staged sample is told apart from a captured
+  one only by its nonzero value.
+- The testbench's failure lines print the simulation time in ps with an "ns" label.
 - The power figure rests on typical-only SRAM models and the specification's per-macro
   figures, so it is an estimate.
-- CI took 1,166 s at the last landing, against an aim of 20 minutes. The flow branch
+- CI took 1,264 s at the last landing, against an aim of 20 minutes. The flow branch
   bounds it.
